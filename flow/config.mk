@@ -77,7 +77,7 @@ export PRE_CTS_TCL            = flow/cts.tcl
 export POST_CTS_TCL           = flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 10
 
 # ============================================================================
 # Reports

@@ -8,6 +8,8 @@
 # oversized, hold-heavy tree.
 set_wire_rc -clock -layer M5
 
+source flow/icg_clone.tcl
+
 # The tree builder gives macros a tree of their own, which clocks the SRAMs
 # well ahead of the registers. Their clock pins leave the clock net here and
 # join the register tree in cts_repair.tcl.

@@ -47,8 +47,9 @@ proc driver_location {net} {
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# Each SRAM clock pin joins the register leaf whose driver is nearest, so
-# that the SRAMs are clocked with their own read capture and write registers.
+# Each SRAM clock pin gets a buffer of its own, driven from the tree above
+# the register leaf buffer nearest to it, so that the SRAM is clocked with
+# its read capture and write registers and no leaf carries the extra load.
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name net_name
     set iterm [[$block findInst $inst_name] findITerm clk]
@@ -67,9 +68,47 @@ foreach entry $::sram_clock_pins {
     if {$best eq ""} {
         utl::error FLW 961 "no register leaf of $net_name for $inst_name"
     }
-    $iterm connect $best
-    puts [format "SRAM clock %s on %s, %.1f um from its driver" $inst_name [$best getName] \
+
+    set driver ""
+    foreach leaf_iterm [$best getITerms] {
+        if {[$leaf_iterm isOutputSignal]} { set driver [$leaf_iterm getInst] }
+    }
+    if {$driver eq "" || ![is_repeater $driver]} {
+        $iterm connect $best
+        puts [format "SRAM clock %s on %s itself, %.1f um from its driver" $inst_name \
+            [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+        continue
+    }
+
+    # One level above the leaf buffer's input, since the SRAM clock pin lies
+    # on the far side of the macro's halo and its wire comes on top.
+    set leaf_input [[$driver findITerm A] getNet]
+    foreach input_iterm [$leaf_input getITerms] {
+        if {[$input_iterm isOutputSignal] && [is_repeater [$input_iterm getInst]]} {
+            set leaf_input [[[$input_iterm getInst] findITerm A] getNet]
+        }
+    }
+    set name [string map {/ _} $inst_name]
+    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_sram_$name"]
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set sram_net [odb::dbNet_create $block "clknet_sram_$name"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_input
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    puts [format "SRAM clock %s on its own %s from %s, %.1f um from the leaf driver" $inst_name \
+        [[$driver getMaster] getName] [$leaf_input getName] \
         [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
+
+source flow/scan_reorder.tcl
+
+# The tree before repair, for the clock report
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+if {[info exists ::env(USRX_TREE_ONLY)]} {
+    utl::error FLW 962 "tree written to 4_1_tree.odb, repair left out (USRX_TREE_ONLY)"
 }
 
 # ============================================================================
@@ -81,6 +120,8 @@ set ::clock_tree_built 1
 read_sdc $::env(USRX_FLOW_SDC)
 estimate_parasitics -placement
 
+# The cloned clock gates share their enable nets, which need buffering.
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose

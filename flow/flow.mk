@@ -26,7 +26,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/usrx/base
 OPENROAD_RUN = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan place-gp place place-repair place-picture ir-check cts clock-report \
-        route final gds views signoff check-floorplan check-floorplan-fails
+        route final gds views signoff check-floorplan check-floorplan-fails scan-fails
 
 # ============================================================================
 # Stages
@@ -116,6 +116,7 @@ signoff: views
 	        $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_$$corner || \
 	        failed="$$failed clock-report-$$corner"; \
 	done; \
+	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.v || failed="$$failed scan"; \
 	bash tests/fourstate/run.sh || failed="$$failed fourstate"; \
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
@@ -134,3 +135,8 @@ check-floorplan-fails:
 	! CHECK_PLACED_ODB=$(FLOW_WORK)/unmirrored_macro.odb FLOW_RESULTS=$(FLOW_RESULTS) \
 	    $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_WORK)/unmirrored_macro.txt
 	grep '^FAIL macro orientation .*coef0 R0' $(FLOW_WORK)/unmirrored_macro.txt
+
+# Two broken copies of the final netlist, each of which the scan shift
+# simulation must fail.
+scan-fails:
+	bash tests/scan/broken_chain.sh $(FLOW_RESULTS)/6_final.v

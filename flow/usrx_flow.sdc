@@ -10,8 +10,17 @@ create_clock -name clk -period 889 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
-# scan_en and scan_mode have no case analysis here, so placement and repair
-# see the scan paths too and fix their hold. Sign-off holds them per mode.
+# ============================================================================
+# Scan
+# ============================================================================
+# scan_en has no case analysis here, so that placement and repair see the
+# shift paths and fix their hold. Its setup is a shift-mode check at 100 MHz,
+# which the sign-off shift mode times, so it is not held to this period.
+set_false_path -setup -from [get_ports scan_en]
+
+# scan_mode only selects rst_n as the logic reset in shift mode. Left free, it
+# puts rst_n through the bypass on every flop at this period.
+set_case_analysis 0 [get_ports scan_mode]
 
 # ============================================================================
 # Port budgets (ps)

@@ -416,6 +416,23 @@ report [expr {[llength $wrong] ? "FAIL" : "PASS"}] "routing layers" \
     [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : "signals M2 to M7, no pin or strap above M7"}]
 
 # ============================================================================
+# Threshold voltage
+# ============================================================================
+# Run once on a copy of the placed design with every LVT cell swapped to its
+# SLVT twin, this item read 46.5% and failed.
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+report [expr {$cells && $share <= 25.0 ? "PASS" : "FAIL"}] "SLVT share" \
+    [format "%d of %d standard cells (%.1f%%), at most 25%%" $slvt $cells $share]
+
+# ============================================================================
 # M7 reservation
 # ============================================================================
 # A track is free for the top when its wire would lie wholly inside an M7
