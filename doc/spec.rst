@@ -711,12 +711,35 @@ Step  Derivation
 ====  =========================================================================
 
 12.2 Clock
----------
+----------
 
 The clock enters at the middle of the south edge. One tree serves
 registers, clock gates and the seven SRAM clock pins, with its trunk on M5
-and M6. LVT is the base threshold for flops and clock buffers. SLVT is used
-only where repair needs it, within 25% of cells.
+and M6, and is built against M5 wire resistance. LVT is the base threshold
+for flops and clock buffers. SLVT is used only where repair needs it,
+within 25% of cells.
+
+A clock gate is clocked ahead of its own flops by the depth of its branch,
+and that lead is lost on the path that launches its enable. Before the
+tree is built, every gate that drives more than 20 clock pins is cloned,
+with its sinks split by location and each copy placed among its group, so
+that each branch is one or two buffers deep. The SRAM clock pins are taken
+out of the tree builder's macro tree, which clocked them well ahead of the
+registers, and each gets a buffer of its own driven one level above the
+register leaf nearest to it. After the tree, each scan chain is reordered
+so that the flops of one clock leaf follow each other, which keeps most
+scan links free of skew and of hold buffers.
+
+The following table gives the tree of run r04 after repair, at each corner
+with placement parasitics. Insertion is from the clock pin.
+
+==================  =====================  =====================
+Sinks               SS insertion (ps)      FF insertion (ps)
+==================  =====================  =====================
+19,430 flops        353 to 457, mean 401   210 to 283, mean 238
+1,085 clock gates   270 to 375, mean 322   164 to 223, mean 193
+7 SRAMs             383 to 447, mean 418   229 to 283, mean 259
+==================  =====================  =====================
 
 13 Size
 =======
@@ -760,3 +783,17 @@ meet the earlier estimate. After the timing restructure of the products and
 the accumulate loop (run r02) the design has 131,390 synthesized cells
 (17,203 um2) and 128,266 placed cells after repair, so the planned size is
 about 130,000 cells. The outline follows from this count (section 12).
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit d0d480b, the RTL of run r04, the first run to
+GDS. Every later change to ``rtl/`` needs a reason from a report, the
+design review or a failing test, and is listed in the following table with
+that reason.
+
+======  ==========  ============================================================
+Commit  Files       Reason
+======  ==========  ============================================================
+none
+======  ==========  ============================================================

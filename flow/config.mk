@@ -64,6 +64,11 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export FASTROUTE_TCL      = flow/fastroute.tcl
 
+# The router's default layer assignment kept long nets on M2 and M3: the
+# worst path read -545 ps at global route against -42 ps with resistance
+# taken into account.
+export ENABLE_RESISTANCE_AWARE = 1
+
 # ============================================================================
 # Placement
 # ============================================================================

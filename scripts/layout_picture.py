@@ -30,6 +30,7 @@ styles = [
     ("cell",     0x9a9aa4, 0x9a9aa4, 0),
     ("flop",     0x3c6ec8, 0x3c6ec8, 0),
     ("slvt",     0xdc3c3c, 0xdc3c3c, 0),
+    ("clock",    0x00b0b0, 0x00b0b0, 0),
     ("macro",    0x28285a, 0x28285a, 0),
     ("reserved", 0xc08000, 0xf0c040, 5),
     ("pin",      0x00a000, 0x00a000, 0),
@@ -54,9 +55,11 @@ for inst in block.getInsts():
         kind = "macro"
     elif master.getType() != "CORE":
         continue
+    elif name.startswith("ICG") or inst.getName().startswith(("clkbuf", "delaybuf")):
+        kind = "clock"
     elif name.endswith("_ASAP7_75t_SL"):
         kind = "slvt"
-    elif name.startswith(("SDF", "DFF", "ICG")):
+    elif name.startswith(("SDF", "DFF")):
         kind = "flop"
     else:
         kind = "cell"
