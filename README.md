@@ -9,51 +9,54 @@ max-log LLRs. Coefficient, history and timing updates wait for each
 minislot's impulse decision. The block is a flat ASAP7 hard macro, `usrx`,
 at 1.125 GHz with seven SRAM macros.
 
-![Placed usrx, run r03: macro row north, datapath band south, M7 reservation strips hatched](runs/r03_place.png)
+![usrx with its clock tree, run r04: macro row north, datapath band south, clock buffers and gates cyan, M7 reservation strips hatched](runs/r04_cts.png)
 
 ## Targets and measured results
 
-The design is placed with timing repair and not yet routed or signed off.
-Each figure names the commit and run that made it; "bench" figures come from
-the workload run of `signoff run --only bench`; runs r02 and r03 are
-recorded in `runs/`.
+The design has a built clock tree and a global route with timing repair
+(run r04, RTL d0d480b, frozen). It is not yet detail-routed or signed off.
+Each figure names the commit and run that made it; "bench" figures come
+from the workload run of `signoff run --only bench`; runs are recorded in
+`runs/`.
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 889 ps, slack >= 0 | -6.3 ps after placement with repair (13 endpoints, TNS -0.022 ns); not routed | 0a052ad, r03 |
-| Hold at FF | slack >= 0 | -11.4 ps before hold repair, ideal clock | 0a052ad, r03 |
-| Accumulate loop | one cycle at 889 ps | -6.3 ps (H loop, worst of the block); W and T loops within it | 0a052ad, r03 |
-| SRAM read to register | meets 889 ps | +243.9 ps | 0a052ad, r03 |
-| Uncertainty | 27 ps setup, 8 ps hold | in both SDCs; `sdc` early check passes | 0a052ad, CI |
-| FFT port budget, west edge | 355 ps in and out | in SDC from the mean clock arrival; port paths +1.9 ps worst | 0a052ad, r03 |
-| LDPC port budget, east edge | 445 ps in and out | as above | 0a052ad, r03 |
-| Throughput | 2 subcarriers per cycle, no hazard stall | 2.000, 0 stalls | 0a052ad, bench |
-| Latency | last LLR within 24 cycles | 22 cycles | 0a052ad, bench |
-| Outline | 3:2, long side east-west, 54% start | core 277.6 x 183.6 um, die 281.9 x 187.9 um (1.500), 53.9% | 0a052ad, r03 |
-| Signal layers | M1 to M7, one third of M7 free | M2 to M7; 1,470 of 4,404 M7 tracks blocked in 14 strips (33.4%) | 0a052ad, r03 |
-| SLVT share | at most 25% of cells | 0.8% | 0a052ad, r03 |
-| Static IR drop | 3% per rail | VDD 1.51%, VSS 1.90% (OpenROAD on the placed design, estimated activity; not sign-off) | 0a052ad, r03 |
-| Cells | about 50,000 planned | 131,240 synthesized, 128,110 placed; planned size corrected in the specification, section 13 | 0a052ad, r03 |
-| SRAM macros | seven | four coefficient and two history fakeram_256x128, one timing fakeram7_256x32 | 0a052ad, r03 |
-| Scan | full scan, eight chains | eight chains stitched by placement, not yet flushed | 0a052ad, r03 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 0a052ad, CI |
-| Coverage | 90% lines and branches | passes | 16c00ed |
-
+| Core clock, setup at SS 0.63 V 100 C | 889 ps, slack >= 0 | -6.6 ps after global route with repair (global-route parasitics); -1.9 ps placed | 311c19e, r04 |
+| Hold at FF | slack >= 0 | met at the 10 ps repair margin after the tree (4,122 hold buffers) and after global route (172 more) | 311c19e, r04 |
+| Accumulate loop | one cycle at 889 ps | within the worst slack above | 311c19e, r04 |
+| SRAM read to register | meets 889 ps | +215.0 ps placed | d0d480b, r04 |
+| Uncertainty | 27 ps setup, 8 ps hold | in both SDCs | d0d480b, CI |
+| FFT port budget, west edge | 355 ps in and out | in SDC from the mean clock arrival | d0d480b, r04 |
+| LDPC port budget, east edge | 445 ps in and out | as above | d0d480b, r04 |
+| Clock tree | one tree, SRAMs with their registers | flops 353 to 457 ps at SS (mean 401), SRAMs mean +17 ps from the flops, placement parasitics | 3ba6b77, r04 |
+| Throughput | 2 subcarriers per cycle, no hazard stall | 2.000, 0 stalls | d0d480b, bench |
+| Latency | last LLR within 24 cycles | 22 cycles | d0d480b, bench |
+| Outline | 3:2, long side east-west, 54% start | core 277.6 x 183.6 um, die 281.9 x 187.9 um (1.500), 54.1% | d0d480b, r04 |
+| Signal layers | M1 to M7, one third of M7 free | M2 to M7; 1,470 of 4,404 M7 tracks blocked in 14 strips (33.4%); no global-route overflow | 311c19e, r04 |
+| SLVT share | at most 25% of cells | 0.7% placed | d0d480b, r04 |
+| Static IR drop | 3% per rail | VDD 1.51%, VSS 1.90% (OpenROAD on the placed r03 design, estimated activity; not sign-off) | 0a052ad, r03 |
+| Cells | about 50,000 planned | 131,405 synthesized (17,261 um2), 128,274 placed; planned size corrected in the specification, section 13 | d0d480b, r04 |
+| SRAM macros | seven | four coefficient and two history fakeram_256x128, one timing fakeram7_256x32 | d0d480b, r04 |
+| Scan | full scan, eight chains | eight chains of 2,428 and 2,429 flops, reordered by clock leaf; shift simulation passes on the clock-tree netlist | 3ba6b77, r04 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 311c19e, CI |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches; in CI | 3ba6b77, CI |
 
 ## Status
 
+RTL freeze is declared at commit d0d480b (specification, section 14).
+
 Closed: the specification, interface and design review; the bit-exact
 model; the full-size RTL; the testbench with nine runs, which passes with
-mutants at their bars; constraints per mode; and placement with timing
-repair 6.3 ps short of the period at the slow corner, well inside the 5%
-(44 ps) aimed at for a placed design, with a static drop under 2% per rail.
+mutants and coverage at their bars; constraints per mode; placement; a
+clock tree with cloned clock gates, SRAM branches and leaf-ordered scan
+chains; and a global route with no overflow and -6.6 ps of setup slack.
+On the clock-tree database, sign-off's equivalence, structure, crossing
+and gate-level simulation checks pass (`--only`).
 
-Open: clock tree, routing, GDS and the whole `signoff` run have not been run
-on the design, so it is **not signed off**. Clock skew, hold after repair, the scan shift simulation and the hand-off views are not
-yet measured. The SRAM clock still needs a balanced branch of its own: a
-trial tree clocked the SRAMs about 109 ps after the flops. RTL freeze has not
-been declared.
-
+Open: detailed routing, GDS, the hand-off views and the whole `signoff`
+run have not completed on the design, so it is **not signed off**. The SDC
+sets no slew limit on clock paths, so no clock-slew script of its own is
+needed.
 
 ## Layout of the repository
 
@@ -62,10 +65,10 @@ been declared.
 | `rtl/` | SystemVerilog RTL, one module per file, top `usrx` |
 | `model/` | Bit-exact reference model in Python |
 | `tb/` | Self-checking top-level testbench and simulation models |
-| `tests/` | Vector generator and generated cases, model checks, four-state check |
+| `tests/` | Vector generator and generated cases, model checks, four-state check, scan shift simulation |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | Synthesis, floorplan, power grid, scan, placement and clock scripts on OpenROAD-flow-scripts |
-| `scripts/` | Floorplan and scan check |
+| `scripts/` | Floorplan and scan check, path and clock reports, layout picture |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and records |
@@ -81,6 +84,6 @@ with pytest.
 
 CI runs `bash .ci/run`, which installs pytest, checks the model, regenerates
 the vectors, runs the four-state check and
-`signoff run signoff/usrx.toml --only lock,design,bench,mutants`, and takes
+`signoff run signoff/usrx.toml --only lock,design,bench,mutants,coverage`, and takes
 the design through global placement with the floorplan check and
 `signoff run --early` on the placed database.
