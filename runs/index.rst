@@ -57,11 +57,11 @@ parasitics unless the record says otherwise. Area is standard-cell area.
      - 17,187 synthesized
    * - r04
      - d0d480b
-     - Clock tree and global route with repair; detailed route started
+     - Detailed route clean (0 violations), final database written
      - -6.6 (global-route parasitics)
      - -0.70
      - met at 10 ps margin
      - 0
-     - 40,576 after the first detailed pass
+     - 0 (40,576 after the first pass)
      - 128,274 placed
      - 17,261 synthesized

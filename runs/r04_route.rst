@@ -111,7 +111,11 @@ violations, most of them end-of-line keep-outs, rechecks and shorts on M2::
     Short                0      2   2608     71    577     17    151
     eolKeepOut           0      0  12126      0    935      0    831
 
-The later passes had not finished when this record was written.
+The later passes brought the count to 5,182, 3,473, 101, 1 and 0, and
+detailed routing ended clean after 3 h 31 min (27 h of CPU), with no
+antenna violation. The final report stage then wrote 6_final.odb, the
+netlist and the SPEF. Timing on the extracted design, the GDS and the whole
+sign-off run had not been read when this record was written.
 
 .. figure:: r04_cts.png
 

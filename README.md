@@ -14,7 +14,9 @@ at 1.125 GHz with seven SRAM macros.
 ## Targets and measured results
 
 The design has a built clock tree and a global route with timing repair
-(run r04, RTL d0d480b, frozen). It is not yet detail-routed or signed off.
+(run r04, RTL d0d480b, frozen), and its detailed route ended with no
+violation. Timing on the extracted layout and the whole sign-off run have
+not been read, so it is not signed off.
 Each figure names the commit and run that made it; "bench" figures come
 from the workload run of `signoff run --only bench`; runs are recorded in
 `runs/`.
@@ -53,8 +55,8 @@ chains; and a global route with no overflow and -6.6 ps of setup slack.
 On the clock-tree database, sign-off's equivalence, structure, crossing
 and gate-level simulation checks pass (`--only`).
 
-Open: detailed routing, GDS, the hand-off views and the whole `signoff`
-run have not completed on the design, so it is **not signed off**. The SDC
+Open: the GDS, the hand-off views and the whole `signoff` run have not
+completed on the routed design, so it is **not signed off**. The SDC
 sets no slew limit on clock paths, so no clock-slew script of its own is
 needed.
 
