@@ -114,8 +114,10 @@ violations, most of them end-of-line keep-outs, rechecks and shorts on M2::
 The later passes brought the count to 5,182, 3,473, 101, 1 and 0, and
 detailed routing ended clean after 3 h 31 min (27 h of CPU), with no
 antenna violation. The final report stage then wrote 6_final.odb, the
-netlist and the SPEF. Timing on the extracted design, the GDS and the whole
-sign-off run had not been read when this record was written.
+netlist and the SPEF. With that SPEF (OpenRCX, one extraction) and the flow
+SDC, both corners loaded, the routed design reads -31.8 ps of setup slack
+(TNS -0.20 ns) and -0.4 ps of hold. The GDS and the whole sign-off run had
+not been read when this record was written.
 
 .. figure:: r04_cts.png
 

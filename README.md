@@ -23,8 +23,8 @@ from the workload run of `signoff run --only bench`; runs are recorded in
 
 | Target | Requirement | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 889 ps, slack >= 0 | -6.6 ps after global route with repair (global-route parasitics); -1.9 ps placed | 311c19e, r04 |
-| Hold at FF | slack >= 0 | met at the 10 ps repair margin after the tree (4,122 hold buffers) and after global route (172 more) | 311c19e, r04 |
+| Core clock, setup at SS 0.63 V 100 C | 889 ps, slack >= 0 | -31.8 ps routed (TNS -0.20 ns, OpenRCX extraction, flow SDC; not sign-off); -6.6 ps at global route | 311c19e, r04 |
+| Hold at FF | slack >= 0 | -0.4 ps routed (OpenRCX extraction); met at the 10 ps repair margin at global route | 311c19e, r04 |
 | Accumulate loop | one cycle at 889 ps | within the worst slack above | 311c19e, r04 |
 | SRAM read to register | meets 889 ps | +215.0 ps placed | d0d480b, r04 |
 | Uncertainty | 27 ps setup, 8 ps hold | in both SDCs | d0d480b, CI |
