@@ -123,3 +123,7 @@ not been read when this record was written.
 
    The clock-tree database of r04: flops blue, clock buffers and gates
    cyan, SLVT cells red, reserved M7 strips hatched.
+
+.. figure:: r04_route.png
+
+   The routed database of r04 (6_final.odb), same colours.
