@@ -69,6 +69,13 @@ export FASTROUTE_TCL      = flow/fastroute.tcl
 # taken into account.
 export ENABLE_RESISTANCE_AWARE = 1
 
+# Slew and capacitance are repaired with margin at placement and global
+# route. In runs r04 and r07 the routed wires of 38 to 61 nets were longer
+# than the estimate, and their pins read up to 425 ps against the 320 ps
+# limit after extraction (percent of the limit).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
 # ============================================================================
 # Placement
 # ============================================================================
@@ -83,6 +90,9 @@ export POST_CTS_TCL           = flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
+# A register moved off a net that drives tree buffers joins the nearest
+# register net within this reach (um), else gets a buffer of its own.
+export USRX_CTS_REGISTER_REACH = 10
 
 # ============================================================================
 # ECO on the routed database
