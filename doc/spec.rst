@@ -726,7 +726,13 @@ with its sinks split by location and each copy placed among its group, so
 that each branch is one or two buffers deep. The SRAM clock pins are taken
 out of the tree builder's macro tree, which clocked them well ahead of the
 registers, and each gets a buffer of its own driven one level above the
-register leaf nearest to it. After the tree, each scan chain is reordered
+register leaf nearest to it. A register that the tree builder left on a
+net that also drives buffers of the tree, which can lie far from the net's
+driver (two such registers broke the 60 ps clock slew limit in runs r04 and
+r07), moves to the nearest net of its own ungated branch that drives
+registers alone, or, where that net's nearest pin is more than 10 um away,
+gets a buffer of its own beside that net's driver, of the same cell and on
+the same input. After the tree, each scan chain is reordered
 so that the flops of one clock leaf follow each other, which keeps most
 scan links free of skew and of hold buffers.
 
@@ -740,6 +746,11 @@ Sinks               SS insertion (ps)      FF insertion (ps)
 1,085 clock gates   270 to 375, mean 322   164 to 223, mean 193
 7 SRAMs             383 to 447, mean 418   229 to 283, mean 259
 ==================  =====================  =====================
+
+Slew and capacitance are repaired with margins of 20% and 10% of their
+limits at placement and at global route, since the routed wires of the
+nets that missed the 320 ps slew limit in runs r04 and r07 were longer
+than the estimate that the repair had judged.
 
 12.3 Closure on the routed database
 -----------------------------------
