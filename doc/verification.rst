@@ -161,6 +161,13 @@ a later netlist or cell list could reach them.
 * The leaf search of the SRAM clock step takes pins by their I/O type,
   where the other walks take signal inputs, so the two would differ on an
   inout pin.
+* The tree-stage move of registers off nets that drive tree buffers
+  judges the net's structure, not its slew: a register on a register-only
+  net far from its driver is left alone, and the clock slew limit is known
+  only from sign-off. The move counts a clock gate's and a buffer's input
+  as a tree load only if the cell drives a net, so that the tree builder's
+  dummy loads do not count; a buffer of the tree that drives nothing would
+  be missed the same way.
 
 The ECO on the routed database (specification, section 12.3) has limits
 of its own. Its optional first round, with new wires, is off by default,
