@@ -115,3 +115,13 @@ parasitics unless the record says otherwise. Area is standard-cell area.
      - not finished
      - as r08
      - as r08
+   * - r10
+     - d0d480b, flow 786e232
+     - ``make signoff`` from a clean checkout: every stage to GDS, views, sign-off and own checks; SIGNOFF PASS once the two stale pending rows were removed (runs/r10_signoff.rst)
+     - +11.9 (sign-off); -1.5 at global route
+     - 0.0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off; 41,422 after the first pass)
+     - 141,031 placed
+     - 20,011 placed
