@@ -107,6 +107,19 @@ SPEF, gives::
     flops    19430 pins, insertion 203.9 / 228.1 / 253.1 ps, spread 49.2 ps
     srams        7 pins, insertion 242.7 / 254.4 / 267.0 ps, mean +26.3 ps from the flops
 
+The path report (``scripts/report_paths.tcl`` with ``PATHS_ODB=6_final.odb``,
+``PATHS_SDC=6_final.sdc`` and ``PATHS_SPEF`` set to the final SPEF, read for
+both corners) gives the same setup and hold slack as sign-off, and the
+SRAM and loop margins, which rest on the SRAMs' typical-only view::
+
+    setup slack        11.9 ps  slow
+    hold slack          3.6 ps  fast
+    accumulate       margin, worst     14.1 ps
+    SRAM read        margin, worst    101.3 ps
+           101.3  u_store/coef0/u_ram/rd_out[51] -> u_store/u_coef/memory_field[19]$_DFF_P_/D
+    SRAM input       margin, worst     31.5 ps
+            31.5  u_ingress/user_c1[6]$_DFF_P_/QN -> u_store/coef0/u_ram/addr_in[7]
+
 4 Notes
 =======
 

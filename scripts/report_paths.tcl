@@ -12,7 +12,14 @@ load_design $database $sdc
 if {[llength [get_cells -quiet clkbuf_*]]} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# With PATHS_SPEF set (the final SPEF, say), the extracted parasitics are
+# read for both corners in place of the placement estimate.
+if {[info exists ::env(PATHS_SPEF)]} {
+    read_spef -corner slow $::env(PATHS_SPEF)
+    read_spef -corner fast $::env(PATHS_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set lines {}
 lappend lines [format "database       %s" $database]
