@@ -736,16 +736,21 @@ the same input. After the tree, each scan chain is reordered
 so that the flops of one clock leaf follow each other, which keeps most
 scan links free of skew and of hold buffers.
 
-The following table gives the tree of run r04 after repair, at each corner
-with placement parasitics. Insertion is from the clock pin.
+The following table gives the tree of run r10 after repair, at each corner,
+with placement parasitics after the tree stage and with the final SPEF on
+the routed database (``scripts/clock_report.tcl``). Insertion is from the
+clock pin.
 
-==================  =====================  =====================
-Sinks               SS insertion (ps)      FF insertion (ps)
-==================  =====================  =====================
-19,430 flops        353 to 457, mean 401   210 to 283, mean 238
-1,085 clock gates   270 to 375, mean 322   164 to 223, mean 193
-7 SRAMs             383 to 447, mean 418   229 to 283, mean 259
-==================  =====================  =====================
+==================  ========================  =====================  =====================
+Sinks               Database                  SS insertion (ps)      FF insertion (ps)
+==================  ========================  =====================  =====================
+19,430 flops        tree stage, placement     374 to 461, mean 420   221 to 279, mean 248
+1,085 clock gates   tree stage, placement     292 to 370, mean 340   175 to 221, mean 203
+7 SRAMs             tree stage, placement     431 to 483, mean 457   263 to 307, mean 285
+19,430 flops        routed, final SPEF        339 to 416, mean 384   204 to 253, mean 228
+1,085 clock gates   routed, final SPEF        259 to 333, mean 306   158 to 200, mean 184
+7 SRAMs             routed, final SPEF        395 to 422, mean 408   243 to 267, mean 254
+==================  ========================  =====================  =====================
 
 Slew and capacitance are repaired with margins of 20% and 10% of their
 limits at placement and at global route, since the routed wires of the
