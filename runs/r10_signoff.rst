@@ -97,8 +97,8 @@ sides, 19,430 scan flops in eight chains of 2,428 and 2,429, SLVT 4,000 of
 strips, in the layout and in the LEF). The scan shift simulation of the
 final netlist pushed its pattern through all eight chains. The four-state
 simulation passed. The clock report on the tree stage's database
-(``4_cts.odb``, placement parasitics, run by ``make clock-report``'s
-commands after the target) gave a flop insertion of 374.2 to 461.4 ps at SS
+(``4_cts.odb``, placement parasitics, run after the target with the
+commands of ``make clock-report``) gave a flop insertion of 374.2 to 461.4 ps at SS
 (mean 419.5) and SRAMs 37.5 ps after the flops' mean. On the final database,
 with the final SPEF, it gives::
 
