@@ -30,7 +30,7 @@ OPENROAD_RUN = openroad -no_splash -threads $(NUM_CORES) -exit
 install_stage = cmp -s $(1) $(2) || cp -p $(1) $(2)
 
 .PHONY: synth floorplan place-gp place place-repair place-picture ir-check cts clock-report \
-        route eco final gds views signoff check-floorplan check-floorplan-fails scan-fails
+        route eco final gds final-paths views signoff check-floorplan check-floorplan-fails scan-fails
 
 # ============================================================================
 # Stages
@@ -128,6 +128,13 @@ final: eco
 
 gds: final
 	$(ORFS) gds
+
+# The path report of the final database with its extracted parasitics
+# (SRAM and accumulate-loop margins), outside the sign-off target.
+final-paths: gds
+	PATHS_ODB=6_final.odb PATHS_SDC=6_final.sdc PATHS_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
+	    PATHS_REPORT=$(FLOW_REPORTS)/6_paths.txt \
+	    $(ORFS) run RUN_SCRIPT=scripts/report_paths.tcl RUN_LOG_NAME_STEM=6_paths
 
 # ============================================================================
 # Hand-off views

@@ -23,8 +23,9 @@ run ended in SIGNOFF FAIL only because both rows of ``signoff/pending``
 of that run passed, and so did the project's own checks. With the two rows
 removed, ``signoff run signoff/usrx.toml -j 12 --record`` on the same
 results, from a checkout with the locked limits beside it, ended in
-SIGNOFF PASS, and its figures are in ``runs/signoff.csv``. The figures of
-r07 moved to ``runs/r07_signoff.csv``.
+SIGNOFF PASS, and its figures are in ``runs/signoff.csv``; r07's are in its
+record's table (runs/r06_eco_swap.rst) and in that file as of commit
+4a74792.
 
 1 Stages
 ========
@@ -54,6 +55,19 @@ The tree stage moved ``u_egress/port_beat[147]`` onto the register net
 nearest register-only net, a buffer of its own beside that net's driver.
 The detailed route's violations after each pass were 41,422, 4,970, 3,223,
 90, 18, 16, 15, 15 and 0.
+
+The two misses of r07 and what closed them:
+
+==============================  ==================  ==================  ===========================================
+Figure (sign-off)               r07                 r10                 Fix
+==============================  ==================  ==================  ===========================================
+Data slew over 320 ps (SS/FF)   38 / 58 pins        0 / 0 pins          slew repaired at a 20% margin before routing
+Worst data slew, FF             423.6 ps            315.4 ps
+Clock slew, TT (limit 60 ps)    70.7 ps, 2 pins     43.4 ps, 0 pins     registers moved off nets that drive tree
+                                                                        buffers, at the tree stage
+Setup, func, SS                 +12.0 ps            +11.9 ps
+Hold, FF                        +0.7 ps             +3.6 ps
+==============================  ==================  ==================  ===========================================
 
 2 Sign-off
 ==========
@@ -110,9 +124,9 @@ with the final SPEF, it gives::
     flops    19430 pins, insertion 203.9 / 228.1 / 253.1 ps, spread 49.2 ps
     srams        7 pins, insertion 242.7 / 254.4 / 267.0 ps, mean +26.3 ps from the flops
 
-The path report (``scripts/report_paths.tcl`` with ``PATHS_ODB=6_final.odb``,
-``PATHS_SDC=6_final.sdc`` and ``PATHS_SPEF`` set to the final SPEF, read for
-both corners) gives the same setup and hold slack as sign-off, and the
+The path report (``make final-paths``: ``scripts/report_paths.tcl`` on
+``6_final.odb`` and ``6_final.sdc`` with the final SPEF read for both
+corners, run after the target) gives the same setup and hold slack as sign-off, and the
 SRAM and loop margins, which rest on the SRAMs' typical-only view::
 
     setup slack        11.9 ps  slow

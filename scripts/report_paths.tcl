@@ -15,8 +15,9 @@ if {[llength [get_cells -quiet clkbuf_*]]} {
 # With PATHS_SPEF set (the final SPEF, say), the extracted parasitics are
 # read for both corners in place of the placement estimate.
 if {[info exists ::env(PATHS_SPEF)]} {
-    read_spef -corner slow $::env(PATHS_SPEF)
-    read_spef -corner fast $::env(PATHS_SPEF)
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(PATHS_SPEF)
+    }
 } else {
     estimate_parasitics -placement
 }

@@ -1,21 +1,0 @@
-name,figure,value
-usrx,bench_cycles,9377
-usrx,bench_guard_stalls,2437
-usrx,bench_hazard_stalls,0
-usrx,bench_max_latency_cycles,22
-usrx,bench_subcarriers_per_cycle,2
-usrx,bench_sustained_end_ns,8260.14
-usrx,bench_sustained_start_ns,836.104
-usrx,cell_area_um2,19841.7
-usrx,core_area_um2,50960
-usrx,die_area_um2,52970.9
-usrx,excepted_endpoints,10708
-usrx,exceptions,6
-usrx,hold_slack_ns,0.000676
-usrx,max_delays_ns,10.889
-usrx,period_ns,0.889
-usrx,power_mw,95.2584
-usrx,setup_slack_ns,0.011964
-usrx,synth_cells,131405
-usrx,timed_endpoints,81591
-usrx,wire_length_um,812096

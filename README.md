@@ -28,7 +28,7 @@ in `runs/signoff.csv`.
 | Core clock, setup at SS 0.63 V 100 C | 889 ps, slack >= 0 | +11.9 ps, sign-off (-1.5 ps at global route, -22.7 ps before the threshold-swap ECO, flow's extraction); +136.8 ps at TT | 786e232, r10 |
 | Hold at FF | slack >= 0 | +3.6 ps in both modes, sign-off | 786e232, r10 |
 | Accumulate loop | one cycle at 889 ps | worst +14.1 ps at SS (path report, final SPEF); within the sign-off slack above | 786e232, r10 |
-| SRAM read to register | meets 889 ps | +101.3 ps at SS, SRAM inputs +31.5 ps (estimate, typical SRAM view; path report on the final database with the final SPEF and flow SDC, not sign-off) | 786e232 (report script 1b07e69), r10 |
+| SRAM read to register | meets 889 ps | +101.3 ps at SS, SRAM inputs +31.5 ps (estimate, typical SRAM view; path report on the final database with the final SPEF and flow SDC, `make final-paths`, not sign-off) | 786e232 (report script 1b07e69), r10 |
 | Uncertainty | 27 ps setup, 8 ps hold | in both mode SDCs, sign-off's sdc check passes | 786e232, r10 |
 | FFT port budget, west edge | 355 ps in and out | in SDC from the mean clock arrival; port paths within the worst slack above, port-register skew 29.6 ps, sign-off | 786e232, r10 |
 | LDPC port budget, east edge | 445 ps in and out | as above; worst output +202.1 ps at SS (ldpc_user[7]), sign-off | 786e232, r10 |
