@@ -653,8 +653,26 @@ controllable during scan test.
 ============
 
 The outline is a rectangle of 3:2 with the long side east-west, sized at 54%
-utilization of cells and macros over the core from the first synthesis
-(section 13).
+utilization of cells and macros over the core (section 13). The core sits
+2.16 um (eight rows) inside the die, so that W + 2m = 1.5 (H + 2m) and
+W x H is the cell and macro area over 0.54, with the core height rounded to
+eight rows and the width to the site. At RTL freeze the synthesized netlist
+of run r10 held 18,680 um2 of cells, counting each flop at the size of its
+scan twin, and 8,778 um2 of macros, which gives the outline of the
+following table. It is frozen at these figures as fixed values of the flow,
+so that a later netlist does not move an outline that chip integration has
+planned. The floorplan check reports the starting utilization that a
+netlist gives in the frozen core against the 54% target (53.9% in r10).
+
+=========  ==========================  =====================
+Outline    Corners (um)                Size (um)
+=========  ==========================  =====================
+Die        (0, 0) to (281.88, 187.92)  281.88 x 187.92
+Core       (2.16, 2.16) to (279.72,    277.56 x 183.60
+           185.76)
+=========  ==========================  =====================
+
+The die area is 52,971 um2, within the 53,000 um2 that 54% allows.
 
 The seven macros stand in one row flush with the north core edge, in
 data-flow order from west to east: coef0 to coef3, hist0 and hist1, then
@@ -847,7 +865,8 @@ size is corrected to the synthesized count, and nothing is cut or padded to
 meet the earlier estimate. After the timing restructure of the products and
 the accumulate loop (run r02) the design has 131,390 synthesized cells
 (17,203 um2) and 128,266 placed cells after repair, so the planned size is
-about 130,000 cells. The outline follows from this count (section 12).
+about 130,000 cells. The outline follows from the synthesized area of run
+r10 and is frozen (section 12).
 
 14 RTL freeze
 =============

@@ -51,10 +51,13 @@ export ADDER_MAP_FILE =
 # ============================================================================
 # Floorplan
 # ============================================================================
-export PRE_FLOORPLAN_TCL  = flow/outline.tcl
-export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+# The outline is frozen at RTL freeze. It was sized at 54% utilization from
+# the synthesized area of run r10 (specification, sections 12 and 13), and
+# the floorplan check reports what utilization a new netlist gives in it.
+export DIE_AREA           = 0 0 281.880 187.920
+export CORE_AREA          = 2.160 2.160 279.720 185.760
 export USRX_UTILIZATION   = 54
-export USRX_DIE_MARGIN    = 2.16
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 
 export MACRO_ROWS_HALO_X  = 2
 export MACRO_ROWS_HALO_Y  = 2

@@ -3,7 +3,9 @@
 # Physical flow targets on OpenROAD-flow-scripts
 # ----------------------------------------------------------------------------
 
-NUM_CORES ?= 8
+# The design of record is built at 12 threads. Placement, repair and routing
+# depend on the count, so it is set here and the environment cannot change it.
+NUM_CORES = 12
 FLOW_WORK ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 VIEWS     ?= build/views
@@ -24,6 +26,12 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/usrx/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/usrx/base
 
 OPENROAD_RUN = openroad -no_splash -threads $(NUM_CORES) -exit
+
+# A project step runs through the stock run target, which keeps no time, so
+# its elapsed time and peak memory go beside its log in the stock format.
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/usrx/base
+STEP_TIME = env time -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.'
+orfs_step = $(STEP_TIME) -o $(FLOW_LOGS)/$(1).time $(ORFS) run RUN_LOG_NAME_STEM=$(1)
 
 # A stage of the project's own is installed under the name that the next
 # stock stage reads, keeping its time stamp, whenever the content differs.
@@ -55,16 +63,16 @@ place: floorplan
 # of its own that writes 3_6_place_repaired.odb.
 place-repair: place
 	test $(FLOW_RESULTS)/3_6_place_repaired.odb -nt $(FLOW_RESULTS)/3_5_place_dp.odb || { \
-	    $(ORFS) run RUN_SCRIPT=flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair && \
+	    $(call orfs_step,3_6_place_repair) RUN_SCRIPT=flow/place_repair.tcl && \
 	    PATHS_ODB=3_6_place_repaired.odb PATHS_REPORT=$(FLOW_REPORTS)/3_6_paths.txt \
-	        $(ORFS) run RUN_SCRIPT=scripts/report_paths.tcl RUN_LOG_NAME_STEM=3_6_paths; }
+	        $(call orfs_step,3_6_paths) RUN_SCRIPT=scripts/report_paths.tcl; }
 
 place-picture: place-repair
 	openroad -python -no_splash -threads 1 -exit scripts/layout_picture.py \
 	    $(FLOW_RESULTS)/3_6_place_repaired.odb $(FLOW_WORK)/place.png
 
 ir-check: place-repair
-	IR_ODB=3_6_place_repaired.odb $(ORFS) run RUN_SCRIPT=flow/ir_check.tcl RUN_LOG_NAME_STEM=3_7_ir_check
+	IR_ODB=3_6_place_repaired.odb $(call orfs_step,3_7_ir_check) RUN_SCRIPT=flow/ir_check.tcl
 
 # The stock clock tree step reads 3_place.odb, so the repaired database is
 # installed under that name.
@@ -75,10 +83,19 @@ cts: place-repair
 clock-report: cts
 	for corner in slow fast; do \
 	    CLOCK_CORNER=$$corner CLOCK_ODB=4_cts.odb CLOCK_REPORT=$(FLOW_REPORTS)/4_clock.txt \
-	        $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_$$corner || exit 1; \
+	        $(call orfs_step,4_clock_$$corner) RUN_SCRIPT=scripts/clock_report.tcl || exit 1; \
 	done
 
+# Detailed route keeps every worker of a batch, a quarter of the die, until
+# the batch ends, and glibc holds the freed memory after each batch, so the
+# stage grew to 48.8 GB in run r10. It runs on jemalloc, which returns it.
+JEMALLOC        = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+DETAILED_MALLOC = LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+
 route: cts
+	$(ORFS) grt
+	test -f $(JEMALLOC) || { echo "missing $(JEMALLOC) (Debian package libjemalloc2)"; exit 1; }
+	$(DETAILED_MALLOC) $(ORFS) $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS) route
 
 # The ECO reads the routed and filled database and writes 5_4_eco.odb,
@@ -92,7 +109,7 @@ route: cts
 # but left corner-to-corner spacing violations against the held wires (run
 # r08), so it is not the default.
 ECO_REROUTE ?= 0
-ECO_EXTRACT  = $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl
+eco_extract  = $(call orfs_step,$(1)) RUN_SCRIPT=flow/eco_extract.tcl
 ECO_FILL_SPEF = $(abspath $(FLOW_RESULTS))/5_4_1_fill.spef
 
 ifeq ($(ECO_REROUTE),1)
@@ -106,19 +123,19 @@ endif
 eco: route
 ifeq ($(ECO_REROUTE),1)
 	test $(FLOW_RESULTS)/5_4_2_reroute.odb -nt $(FLOW_RESULTS)/5_3_fillcell.odb || { \
-	    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_1_extract USRX_EXTRACT_ODB=5_3_fillcell.odb \
+	    $(call eco_extract,5_4_1_extract) USRX_EXTRACT_ODB=5_3_fillcell.odb \
 	        USRX_EXTRACT_SPEF=$(ECO_FILL_SPEF) && \
-	    $(ORFS) run RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_4_2_reroute \
+	    $(call orfs_step,5_4_2_reroute) RUN_SCRIPT=flow/eco_reroute.tcl \
 	        USRX_ECO_ODB=5_3_fillcell.odb USRX_ECO_SPEF=$(ECO_FILL_SPEF) && \
-	    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_3_extract USRX_EXTRACT_ODB=5_4_2_reroute.odb \
+	    $(call eco_extract,5_4_3_extract) USRX_EXTRACT_ODB=5_4_2_reroute.odb \
 	        USRX_EXTRACT_SPEF=$(ECO_SWAP_SPEF); }
 else
 	test $(ECO_SWAP_SPEF) -nt $(FLOW_RESULTS)/5_3_fillcell.odb || \
-	    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_1_extract USRX_EXTRACT_ODB=5_3_fillcell.odb \
+	    $(call eco_extract,5_4_1_extract) USRX_EXTRACT_ODB=5_3_fillcell.odb \
 	        USRX_EXTRACT_SPEF=$(ECO_SWAP_SPEF)
 endif
 	test $(FLOW_RESULTS)/5_4_eco.odb -nt $(ECO_SWAP_SPEF) || \
-	    $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_4_swap \
+	    $(call orfs_step,5_4_4_swap) RUN_SCRIPT=flow/eco.tcl \
 	        USRX_ECO_ODB=$(ECO_SWAP_ODB) USRX_ECO_SPEF=$(ECO_SWAP_SPEF)
 	$(call install_stage,$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_RESULTS)/5_route.odb)
 	$(call install_stage,$(FLOW_RESULTS)/5_4_eco.sdc,$(FLOW_RESULTS)/5_route.sdc)
@@ -134,7 +151,7 @@ gds: final
 final-paths: gds
 	PATHS_ODB=6_final.odb PATHS_SDC=6_final.sdc PATHS_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef \
 	    PATHS_REPORT=$(FLOW_REPORTS)/6_paths.txt \
-	    $(ORFS) run RUN_SCRIPT=scripts/report_paths.tcl RUN_LOG_NAME_STEM=6_paths
+	    $(call orfs_step,6_paths) RUN_SCRIPT=scripts/report_paths.tcl
 
 # ============================================================================
 # Hand-off views
@@ -147,29 +164,37 @@ views: gds
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/usrx.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/usrx.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/usrx.spef
-	VIEWS_DIR=$(VIEWS) VIEWS_CORNER=SS $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ss
-	VIEWS_DIR=$(VIEWS) VIEWS_CORNER=FF $(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=7_views_ff
-	VIEWS_DIR=$(VIEWS) VIEWS_MODE=func $(ORFS) run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_func
-	VIEWS_DIR=$(VIEWS) VIEWS_MODE=shift $(ORFS) run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=7_views_shift
-	VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=7_views_lef
+	VIEWS_DIR=$(VIEWS) VIEWS_CORNER=SS $(call orfs_step,7_views_ss) RUN_SCRIPT=flow/views.tcl
+	VIEWS_DIR=$(VIEWS) VIEWS_CORNER=FF $(call orfs_step,7_views_ff) RUN_SCRIPT=flow/views.tcl
+	VIEWS_DIR=$(VIEWS) VIEWS_MODE=func $(call orfs_step,7_views_func) RUN_SCRIPT=flow/views_sdc.tcl
+	VIEWS_DIR=$(VIEWS) VIEWS_MODE=shift $(call orfs_step,7_views_shift) RUN_SCRIPT=flow/views_sdc.tcl
+	VIEWS_DIR=$(VIEWS) $(call orfs_step,7_views_lef) RUN_SCRIPT=flow/abstract.tcl
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 # Every check runs, and the target fails at the end if any of them failed.
+# The run records its main figures in runs/signoff.csv, which is committed
+# with the run record. A machine that runs the release may have 47 GB and no
+# swap, so no stage may peak above the bound.
+STAGE_MEMORY_BOUND_GB = 38
+
 signoff: views
 	@failed=""; \
-	signoff run signoff/usrx.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	$(STEP_TIME) -o $(FLOW_LOGS)/8_signoff.time signoff run signoff/usrx.toml -j $(NUM_CORES) --record || \
+	    failed="$$failed signoff"; \
 	FLOW_RESULTS=$(FLOW_RESULTS) VIEWS_DIR=$(VIEWS) $(OPENROAD_RUN) scripts/check_floorplan.tcl || \
 	    failed="$$failed check-floorplan"; \
 	for corner in slow fast; do \
 	    CLOCK_CORNER=$$corner CLOCK_ODB=6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	        CLOCK_REPORT=$(FLOW_REPORTS)/6_clock.txt \
-	        $(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_$$corner || \
+	        $(call orfs_step,6_clock_$$corner) RUN_SCRIPT=scripts/clock_report.tcl || \
 	        failed="$$failed clock-report-$$corner"; \
 	done; \
 	bash tests/scan/run.sh $(FLOW_RESULTS)/6_final.v || failed="$$failed scan"; \
 	bash tests/fourstate/run.sh || failed="$$failed fourstate"; \
+	python3 scripts/stage_usage.py $(FLOW_LOGS) --bound-gb $(STAGE_MEMORY_BOUND_GB) \
+	    --table $(FLOW_REPORTS)/stage_usage.txt || failed="$$failed stage-usage"; \
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
 
@@ -187,6 +212,10 @@ check-floorplan-fails:
 	! CHECK_PLACED_ODB=$(FLOW_WORK)/unmirrored_macro.odb FLOW_RESULTS=$(FLOW_RESULTS) \
 	    $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_WORK)/unmirrored_macro.txt
 	grep '^FAIL macro orientation .*coef0 R0' $(FLOW_WORK)/unmirrored_macro.txt
+	sed 's/^export DIE_AREA .*/export DIE_AREA = 0 0 281.880 190.080/' flow/config.mk > $(FLOW_WORK)/moved_outline.mk
+	! FLOW_CONFIG=$(FLOW_WORK)/moved_outline.mk FLOW_RESULTS=$(FLOW_RESULTS) \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(FLOW_WORK)/moved_outline.txt
+	grep '^FAIL frozen-outline .*DIE_AREA' $(FLOW_WORK)/moved_outline.txt
 
 # Two broken copies of the final netlist, each of which the scan shift
 # simulation must fail.

@@ -46,7 +46,7 @@ foreach line [split [read $channel] \n] {
     if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} { dict set settings $key $value }
 }
 close $channel
-foreach key {USRX_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+foreach key {DIE_AREA CORE_AREA USRX_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![dict exists $settings $key]} {
         report FAIL settings "$key is not set in $config"
         exit 1
@@ -69,7 +69,18 @@ set core_box [$floorplan getCoreArea]
 set utilization [expr {100.0 * $used / ([$core_box dx] * double([$core_box dy]))}]
 set target [dict get $settings USRX_UTILIZATION]
 set verdict [expr {abs($utilization - $target) <= 1.0 ? "PASS" : "FAIL"}]
-report $verdict utilization [format "%.1f%% of cells and macros over the core at the floorplan, target %s%% +/- 1" $utilization $target]
+report $verdict utilization [format "%.1f%% of cells and macros over the frozen core at the floorplan, target %s%% +/- 1" $utilization $target]
+
+# Frozen outline
+set frozen_dbu [$floorplan getDbUnitsPerMicron]
+set wrong {}
+foreach {name box} [list DIE_AREA [$floorplan getDieArea] CORE_AREA $core_box] {
+    set expected [lmap value [dict get $settings $name] {expr {round($value * $frozen_dbu)}}]
+    set actual   [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$expected ne $actual} { lappend wrong "$name is $actual, set to $expected" }
+}
+set verdict [expr {[llength $wrong] == 0 ? "PASS" : "FAIL"}]
+report $verdict frozen-outline [expr {[llength $wrong] ? [join $wrong "; "] : "die [dict get $settings DIE_AREA], core [dict get $settings CORE_AREA] um"}]
 odb::dbDatabase_destroy $floorplan_db
 
 # ============================================================================
