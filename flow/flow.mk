@@ -38,7 +38,8 @@ orfs_step = $(STEP_TIME) -o $(FLOW_LOGS)/$(1).time $(ORFS) run RUN_LOG_NAME_STEM
 install_stage = cmp -s $(1) $(2) || cp -p $(1) $(2)
 
 .PHONY: synth floorplan place-gp place place-repair place-picture ir-check cts clock-report \
-        route eco final gds final-paths views signoff check-floorplan check-floorplan-fails scan-fails
+        route eco final gds final-paths views manifest read-views read-views-fails signoff \
+        check-floorplan check-floorplan-fails scan-fails
 
 # ============================================================================
 # Stages
@@ -169,6 +170,25 @@ views: gds
 	VIEWS_DIR=$(VIEWS) VIEWS_MODE=func $(call orfs_step,7_views_func) RUN_SCRIPT=flow/views_sdc.tcl
 	VIEWS_DIR=$(VIEWS) VIEWS_MODE=shift $(call orfs_step,7_views_shift) RUN_SCRIPT=flow/views_sdc.tcl
 	VIEWS_DIR=$(VIEWS) $(call orfs_step,7_views_lef) RUN_SCRIPT=flow/abstract.tcl
+
+# ============================================================================
+# Hand-off checks
+# ============================================================================
+# The manifest names the commit and the run that built the views, which
+# make cannot know, so both are given (make manifest RUN=r11 COMMIT=ab482b6).
+VIEWS_SIGNOFF ?= build/signoff/usrx
+
+manifest:
+	test -n "$(RUN)" && test -n "$(COMMIT)" || { echo "manifest: give RUN and COMMIT"; exit 1; }
+	python3 scripts/manifest.py $(VIEWS) --commit $(COMMIT) --run $(RUN) --output runs/$(RUN)_manifest.rst
+
+read-views:
+	VIEWS_DIR=$(VIEWS) FLOW_RESULTS=$(FLOW_RESULTS) SIGNOFF_DIR=$(VIEWS_SIGNOFF) VIEWS_RUN=$(or $(RUN),this build) \
+	    $(OPENROAD_RUN) scripts/read_views.tcl > $(FLOW_REPORTS)/7_read_views.txt; \
+	    status=$$?; cat $(FLOW_REPORTS)/7_read_views.txt; exit $$status
+
+read-views-fails:
+	VIEWS_DIR=$(VIEWS) FLOW_RESULTS=$(FLOW_RESULTS) SIGNOFF_DIR=$(VIEWS_SIGNOFF) bash tests/cases/views_fails.sh
 
 # ============================================================================
 # Sign-off
