@@ -721,8 +721,9 @@ Step  Derivation
 5     M6 straps of 0.288 um at 5.4 um pitch drop 0.4 mV at the SRAM row
 6     M5 straps of 0.12 um at 5.4 um pitch, fed by M6 every 5.4 um, drop
       0.4 mV. Each SRAM gets M5 straps 1.68 um apart
-7     M1 and M2 rails in parallel (27.9 ohm/um), fed every 5.4 um, drop
-      0.1 mV, and the via stack to M5 0.3 mV
+7     M1 and M2 rails in parallel (27.9 ohm/um), joined by a V1 cut every
+      0.54 um and fed every 5.4 um, drop 0.1 mV, and the via stack to M5
+      0.3 mV
 8     The total is about 11.7 mV (1.7%) by hand. OpenROAD's static analysis
       at the same feed points gives 1.51% on VDD and 1.90% on VSS, and
       1.82% and 1.97% with M8 straps every 40 um

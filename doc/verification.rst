@@ -135,7 +135,28 @@ and requires the check to fail on each. Verilator has two states, so an
 unknown value on a chain reads as 0, and the simulation has no delays, so
 shift timing is left to the shift mode of sign-off.
 
-8 Known gaps
+8 Flow and hand-off checks
+==========================
+
+``make signoff`` also tabulates the elapsed time and peak memory of every
+stage (``scripts/stage_usage.py``), from the line that each stock stage
+writes at the end of its log and that each project step writes beside it.
+The check fails on a stock stage without that line, on a line it cannot
+parse and on a stage above 38 GB, so that the build fits a 47 GB machine
+without swap. On the logs of run r10 it fails on detailed route at 46.6 GB,
+and ``tests/test_stage_usage.py`` runs it on small logs that pass, miss a
+stage, break the line and exceed the bound.
+
+The floorplan check compares the die and core of the floorplan database
+with the frozen outline of the flow settings, and ``make
+check-floorplan-fails`` requires it to fail on settings with a moved die.
+
+``make read-views`` reads the hand-off views back (``scripts/read_views.tcl``,
+integration notes, section 10), and ``make read-views-fails`` requires each
+of sixteen broken copies of the views under ``tests/cases/views_*.sh`` to
+fail its own check and no other.
+
+9 Known gaps
 ============
 
 Gate-level runs and timing are covered by sign-off, not by the bench. The

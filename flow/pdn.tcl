@@ -71,7 +71,9 @@ foreach offset $m7_offsets {
         -offset $offset -starts_with POWER
 }
 
-add_pdn_connect -grid core -layers {M1 M2}
+# The default V1 arrays fill the whole rail, 4.1 million cuts that every
+# detailed-route worker loads; a cut every 0.54 um carries the rail current.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 arrays put cuts 34 nm apart where the rules ask for 45 nm.
