@@ -3,8 +3,8 @@
 .. Notes for chip integration of the usrx macro
 .. ----------------------------------------------------------------------------
 
-.. |run| replace:: r10
-.. |commit| replace:: 786e232
+.. |run| replace:: r12
+.. |commit| replace:: 5b32e37
 
 ================================
 Ruddock-USRX Integration Notes
@@ -204,12 +204,13 @@ by ``scripts/read_views.tcl`` from that run's drop reports.
 ====  ==========  =======  =====  ============  ============
 Rail  Drop        mV       Limit  Left (%)      Left (mV)
 ====  ==========  =======  =====  ============  ============
-VDD   0.87%       6.06     3%     2.13          14.94
-VSS   0.60%       4.18     3%     2.40          16.82
+VDD   0.92%       6.47     3%     2.08          14.53
+VSS   0.74%       5.17     3%     2.26          15.83
 ====  ==========  =======  =====  ============  ============
 
-Both worst points lie at the timing SRAM, ``u_store/timing/u_ram``. The
-limit is 3% of 0.7 V, 21 mV per rail. The drop in the top's own M8 and M9
+The worst point of VDD lies at the clock buffer of the timing SRAM,
+``u_store/timing/u_ram``, and that of VSS at a clock buffer in the middle
+of the datapath band, at (80.1, 102.1) um. The limit is 3% of 0.7 V, 21 mV per rail. The drop in the top's own M8 and M9
 grid is not included, and comes on top of the block's figure. Every SRAM
 macro is assumed to draw 2 mW at full activity, and the SRAMs' part of the
 power rests on their typical-only views, so the power and the drop are
@@ -443,8 +444,8 @@ SRAM read to register, SS      +101.3 ps margin    ``scripts/report_paths.tcl``,
 Register to SRAM input, SS     +31.5 ps margin     As above
 Power on the workload, TT      95.7 mW, SRAMs      Sign-off run
                                36.1 mW
-Static drop                    0.87% VDD,          Sign-off run, from the power above
-                               0.60% VSS
+Static drop                    0.92% VDD,          Sign-off run, from the power above
+                               0.74% VSS
 =============================  ==================  ==========================================
 
 No port path of section 6 passes an SRAM.
@@ -455,20 +456,16 @@ No port path of section 6 passes an SRAM.
 ``scripts/manifest.py`` writes the manifest of a views folder, and
 ``scripts/read_views.tcl`` reads every view back as the top reads it. Both
 were run on the views of |run| in ``build/views``, with its routed database
-and its sign-off run, by the commands below. The manifest of |run| was
-written and checked but is not yet kept in ``runs/``. The cases copy the
-views as symlinks under ``$VIEWS_WORK``, by default ``/tmp/views_work``.
+and the sign-off run of its ``make signoff``, by the commands below, and
+the manifest of |run| is kept as ``runs/r12_manifest.rst``. The cases copy
+the views as symlinks under ``$VIEWS_WORK``, by default
+``/tmp/views_work``.
 
 ::
 
-    python3 scripts/manifest.py build/views --commit 786e232 --run r10 \
-        --output runs/r10_manifest.rst
-
-    VIEWS_DIR=build/views FLOW_RESULTS=build/flow/results/asap7/usrx/base \
-        SIGNOFF_DIR=build/signoff/r10 VIEWS_RUN=r10 \
-        openroad -no_splash -threads 2 -exit scripts/read_views.tcl
-
-    bash tests/cases/views_fails.sh
+    make manifest RUN=r12 COMMIT=5b32e37
+    make read-views RUN=r12
+    make read-views-fails
 
 The read-back reads the LEF with the platform's tech LEF in OpenROAD, the
 GDS in KLayout through ``scripts/read_views.py``, and the Liberty views in

@@ -757,8 +757,9 @@ scan links free of skew and of hold buffers.
 
 The following table gives the tree of run r10 after repair, at each corner,
 with placement parasitics after the tree stage and with the final SPEF on
-the routed database (``scripts/clock_report.tcl``). Insertion is from the
-clock pin.
+the routed database (``scripts/clock_report.tcl``). Run r12, the design of
+record, gave the same figures on its routed database. Insertion is from
+the clock pin.
 
 ==================  ========================  =====================  =====================
 Sinks               Database                  SS insertion (ps)      FF insertion (ps)

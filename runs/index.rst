@@ -125,3 +125,23 @@ parasitics unless the record says otherwise. Area is standard-cell area.
      - 0 (sign-off; 41,422 after the first pass)
      - 141,031 placed
      - 20,011 placed
+   * - r11
+     - d0d480b, flow ab482b6
+     - ``make signoff`` from a clean checkout, detailed route on jemalloc; repeated r10 to global route, stopped in the first pass of detailed route at 33.6 GB (runs/r11_memory.rst)
+     - -1.5 at global route, as r10
+     - 0.0
+     - not measured
+     - 0
+     - not finished
+     - as r10
+     - as r10
+   * - r12
+     - d0d480b, flow 5b32e37
+     - ``make signoff`` from a clean checkout at 12 threads, grid V1 thinned: every stage to GDS, views, SIGNOFF PASS in the target itself, own checks pass, detailed route peak 31.9 GB (runs/r12_signoff.rst)
+     - +11.9 (sign-off); -1.5 at global route
+     - 0.0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off; 41,422 after the first pass)
+     - 141,031 placed
+     - 20,011 placed

@@ -35,7 +35,7 @@ def read_usage(path):
         raise ValueError(f"{path}: unparsed line: {lines[-1].strip()}")
     hours, minutes, seconds = match.group(1, 2, 3)
     elapsed = int(hours or 0) * 3600 + int(minutes) * 60 + float(seconds)
-    return elapsed, int(match.group(6)), int(match.group(7)) / 1024 / 1024
+    return elapsed, int(match.group(6)), int(match.group(7)) / 1e6
 
 
 def clock(seconds):

@@ -42,7 +42,7 @@ def test_over_bound(tmp_path):
     write_logs(tmp_path, route_kb=48_838_200)
     result = run(tmp_path)
     assert result.returncode == 1
-    assert "FAIL 5_2_route: peak memory 46.6 GB over the bound of 38 GB" in result.stdout
+    assert "FAIL 5_2_route: peak memory 48.8 GB over the bound of 38 GB" in result.stdout
 
 
 def test_missing_stage(tmp_path):
