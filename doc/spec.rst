@@ -241,7 +241,7 @@ gets zero LLRs on every lane and ``ldpc_hit`` on every beat.
 --------
 
 The LLRs of an axis of n bits with value v follow the max-log rule for
-Gray-coded levels in its piecewise-linear form. The axis metrics are
+Gray-coded levels in its piecewise-linear form. The axis metrics are::
 
     m1     = v
     m(j+1) = 2**(14-j) - |m(j)|        for j = 1 to n-1
