@@ -74,3 +74,21 @@ at SS, hold +3.6 ps at FF, worst data slew 315.4 ps at FF, clock slew
 43.4 ps at TT, static drop 0.92% on VDD and 0.74% on VSS, and 95.74 mW on
 the workload at TT. The SRAM margins, the SRAMs' share of the power and
 the drop rest on the SRAMs' typical-only views and are estimates.
+
+4 Last read
+===========
+
+Before the release, the following were read as chip integration reads
+them, for figures from one run and commit and for a document that still
+took an earlier run as the design of record: the README, the integration
+notes, the specification's sections 12 to 14, the verification plan's
+section 8, the runs table, and the records of r11 and r12 with the
+manifest. Every figure in them is r12's, or is named as r10's where it
+was measured there (the synthesized area of the frozen outline, the tree
+stage's clock table, and the worst-path timing session, whose netlist,
+placement and slack r12 repeats). The read found three faults, which were
+fixed before this record: the integration notes still gave r10's drop and
+commands, the stage-usage report printed GiB under a GB heading, and the
+specification's LLR metrics broke the document's build. The interface
+document, the design review, the RTL, the testbench and the flow scripts
+that the closure work left unchanged were not read again.
