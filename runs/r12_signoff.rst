@@ -62,6 +62,17 @@ second (the router's own lines), against 44.6 and 47.7 GB in r10, and its
 time fell from 2 h 35 min to 2 h 29 min. Its violations after each pass
 were r10's: 41,422, 4,970, 3,223, 90, 18, 16, 15, 15 and 0.
 
+The clock tree stage and global route took 8 and 20 minutes here, as in
+r10, where the earlier build folder of runs r04 to r08 had suggested 49 and
+75. Those two figures were gaps between the time stamps of that folder's
+output files, and the gaps also held reruns whose logs were overwritten:
+its last tree-stage log took 8 min 48 s, and its global-route log is of a
+later run that was stopped. r10's and r12's logs show every step of both
+stages: the tree stage's repair ran to its end ("Unable to repair all
+setup violations", -18.9 ps, 4,669 hold buffers), and global route
+inserted 170 slew buffers, closed setup to 0 failing endpoints (+0.075 ps)
+and added 97 hold buffers. No stage did less work than it should.
+
 2 Against r10
 =============
 
