@@ -49,10 +49,11 @@ of the sign-off, and the sign-off figures are in `runs/signoff.csv`.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which completes its record,
-runs/r12_release.rst. Its design and views are those of run
-r12, built from commit 5b32e37. The commits since then change documents
-and records, and the unit in which the stage-usage report prints memory. The one command that rebuilds it from a clean checkout is
+Release 1.0 is commit ea7d71f (tag `v1.0`), which completes its record,
+runs/r12_release.rst. Its design and views are those of run r12, built
+from commit 5b32e37. The commits between the two change documents and
+records, and the unit in which the stage-usage report prints memory. The
+one command that rebuilds it from a clean checkout is
 
     make signoff
 
