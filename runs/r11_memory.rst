@@ -85,6 +85,20 @@ figures), and reached detailed route after 57 minutes::
     Completing 60% with 15675 violations.
     elapsed time = 00:13:37, memory = 17008.75 (MB).
 
+The resident size of the router at each mark of the first pass, against
+r10 on glibc, is given in the following table (the router's own lines).
+
+=========  ==================  ===================
+Pass       r10, glibc (GB)     r11, jemalloc (GB)
+=========  ==================  ===================
+10%        14.2                13.8
+20%        26.1                24.6
+30%        32.7                9.6
+40%        32.5                21.2
+50%        35.8                33.6
+60%        36.6                17.0
+=========  ==================  ===================
+
 The memory now followed the live set, but the second batch alone held
 33.6 GB, and in r10 the resident size had grown again in the third batch
 and in the second pass. The run was stopped at 60% of the first pass.
@@ -98,3 +112,9 @@ Commit 5b32e37 joins the M1 and M2 rails with a V1 cut every 0.54 um
 parallel, since a cell's current reaches a cut within 0.27 um on M1
 (specification, section 12.1, step 7). The acceptance run that followed
 is recorded in runs/r12_signoff.rst.
+
+.. figure:: r11_grt.png
+
+   The global-routed database of r11 (5_1_grt.odb), the last that it wrote:
+   flops blue, clock buffers and gates cyan, SLVT cells red, reserved M7
+   strips hatched. Its placement is r10's.
