@@ -210,8 +210,8 @@ VSS   0.74%       5.17     3%     2.26          15.83
 
 The worst point of VDD lies at the clock buffer of the timing SRAM,
 ``u_store/timing/u_ram``, and that of VSS at a clock buffer in the middle
-of the datapath band, at (80.1, 102.1) um. The limit is 3% of 0.7 V, 21 mV per rail. The drop in the top's own M8 and M9
-grid is not included, and comes on top of the block's figure. Every SRAM
+of the datapath band, at (80.1, 102.1) um. The limit is 3% of 0.7 V, 21 mV
+per rail. The drop in the top's own M8 and M9 grid is not included, and comes on top of the block's figure. Every SRAM
 macro is assumed to draw 2 mW at full activity, and the SRAMs' part of the
 power rests on their typical-only views, so the power and the drop are
 estimates (section 9).

@@ -142,7 +142,7 @@ shift timing is left to the shift mode of sign-off.
 stage (``scripts/stage_usage.py``), from the line that each stock stage
 writes at the end of its log and that each project step writes beside it.
 The check fails on a stock stage without that line, on a line it cannot
-parse and on a stage above 38 GB, so that the build fits a 47 GB machine
+parse and on a stage above 38 GB, so that the build fits a machine of 47 GiB
 without swap. On the logs of run r10 it fails on detailed route at 48.8 GB,
 and ``tests/test_stage_usage.py`` runs it on small logs that pass, miss a
 stage, break the line and exceed the bound.

@@ -175,7 +175,7 @@ views: gds
 # Hand-off checks
 # ============================================================================
 # The manifest names the commit and the run that built the views, which
-# make cannot know, so both are given (make manifest RUN=r11 COMMIT=ab482b6).
+# make cannot know, so both are given (make manifest RUN=r12 COMMIT=5b32e37).
 VIEWS_SIGNOFF ?= build/signoff/usrx
 
 manifest:
