@@ -870,7 +870,121 @@ the accumulate loop (run r02) the design has 131,390 synthesized cells
 about 130,000 cells. The outline follows from the synthesized area of run
 r10 and is frozen (section 12).
 
-14 RTL freeze
+14 Area and power plan of release 1.1
+=====================================
+
+Release 1.0 (run r12) meets every target at 131,405 synthesized cells,
+20,011 um2 of placed standard cells and 95.7 mW on the workload at TT. Run
+r13 measured where that size and power sit, on r12's own build, and the
+changes below follow from its figures. Function, ports, the seven macros and
+every target stay as in release 1.0, and port behaviour stays cycle for
+cycle the same.
+
+14.1 Figures of release 1.0
+---------------------------
+
+The figures that the plan rests on are given in the following table, from
+run r13.
+
+==============================  ============================================
+Item                            Figure
+==============================  ============================================
+Cell power at TT                81.7 mW, of which 14.6 mW clock-tree
+                                buffers, 10.8 mW ``u_increment``, 6.9 mW
+                                update side without SRAMs, 5.8 mW equalizer,
+                                5.5 mW demapper, 4.3 mW output buffer
+Flops                           19,430 routed, 17,648 (90.8%) behind 1,085
+                                clock gates. Flop-weighted enable duty 0.36
+Ungated flops                   1,782, of which the 1,280 suspend flags and
+                                channel fields change in under 0.02% of
+                                cycles
+``u_increment``                 Stage enables high in 98.8% of cycles, while
+                                about 10% of subcarriers per lane are pilots
+Resets                          885 control flops and 3,387 data flops
+                                reset, 15,210 data flops unreset
+Update queue                    17 entries, at most 8 used
+Decision queue                  5 entries, at most 2 used
+Output buffer                   24 entries, at most 21 used
+Hold buffers                    4,766: 1,664 on scan links, 1,980 on SRAM
+                                write-data pins, 1,119 on functional paths
+==============================  ============================================
+
+14.2 Resets
+-----------
+
+A register keeps its reset when it holds control state (valid bits,
+counters, credits, pointers, flags and state machines) or when its reset
+value is specified at a port. The latter are the channel registers, noise
+weights and suspend flags with their channel fields, which a configuration
+read returns (section 6), and the LDPC port register, whose outputs are
+zero after reset. Every other register holds data whose use is qualified by
+a reset control bit, so its value after reset reaches no port, control
+output, clock-gate enable or SRAM enable before it is written, and it has no
+reset. Release 1.0 already follows this rule for 15,210 of its flops. The
+24 hit flags of the output buffer, which are read only through a ready
+entry, lose their reset.
+
+14.3 Storage
+------------
+
+A beat enters the update queue at the end of its cycle 10 and is released
+by its cycle 18 (section 7.4), so it is held for at most 8 edges, and the
+queue takes at most one beat a cycle. The queue is therefore 8 entries
+behind its head register in place of 16. A decision is held for the same
+8 edges, and minislot ends are at least 4 beats apart, so the decision queue
+holds 2 entries behind its head in place of 4.
+
+At most 23 beats are in the block (section 9.2). While the output buffer
+holds more than the open minislot, its head is decided and waits only for
+the LDPC port, so the port register and the skid register are both full.
+The buffer therefore holds at most 21 entries, and it is built with 21.
+The credit limit stays at 22, set on its own.
+
+The timing group has one field a word, so its base word, loaded copy, field
+select and Memory-stage field register reach no output. They are not built.
+
+14.4 Clock gating
+-----------------
+
+The suspend flags and their channel fields are clock-gated in groups of
+users, on a write to a user of the group or on the frame-start clear. The
+increment's operand and stage registers load only for beats with at least
+one pilot lane, so that its products and adders are still on data beats.
+Registers that carry state across beats keep their load conditions, and
+the update side reads increments and terms only under their valid bits.
+
+14.5 Clock tree
+---------------
+
+After the tree is built, each clock gate whose registers arrive more than a
+set margin ahead of the mean ungated register arrival has its own clock
+input delayed by tree buffers, so that its branch ends near that mean. In
+run r12 the capture flops of the accumulate loop were clocked 62 ps to
+94 ps ahead of their launch, which cost setup on the loop.
+
+14.6 Outline
+------------
+
+The outline is derived again from the new synthesized area at 54% by the
+rule of section 12 and frozen at the new figures. The macro row, pin sides,
+M7 strips, power grid and feed points follow from the flow's queries.
+
+14.7 Targets
+------------
+
+The release 1.1 targets are given in the following table. They are goals of
+the project's own sign-off configuration. No sign-off margin may end
+narrower than release 1.0's unless its cause is recorded.
+
+=================  ============  ==========  ======================================
+Figure             Release 1.0   Goal        Basis
+=================  ============  ==========  ======================================
+Synthesized cells  131,405       118,000     10% under release 1.0
+Cell area          20,011 um2    18,000 um2  10% under release 1.0
+Power at TT        95.7 mW       89.7 mW     6 mW, a tenth of the logic's 59.6 mW
+=================  ============  ==========  ======================================
+
+15 RTL freeze
 =============
 
 The RTL is frozen at commit d0d480b, the RTL of run r04, the first run to

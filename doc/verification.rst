@@ -113,7 +113,7 @@ Demapper stage clock-gate enable stuck at 1  Power only: the next stage loads on
 ==========
 
 The coverage check of sign-off runs in CI from the RTL freeze on (section
-14 of the specification). On commit 3ba6b77 all runs together cover 100% of
+15 of the specification). On commit 3ba6b77 all runs together cover 100% of
 the RTL's lines (555 of 555) and 99.1% of its branches (222 of 224). The two
 branches left are the test-mode arms of the reset multiplexer in the
 synchronizer wrapper, which no functional run reaches.

@@ -57,6 +57,7 @@ export ADDER_MAP_FILE =
 export DIE_AREA           = 0 0 281.880 187.920
 export CORE_AREA          = 2.160 2.160 279.720 185.760
 export USRX_UTILIZATION   = 54
+export USRX_DIE_MARGIN    = 2.16
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 
 export MACRO_ROWS_HALO_X  = 2

@@ -37,7 +37,7 @@ orfs_step = $(STEP_TIME) -o $(FLOW_LOGS)/$(1).time $(ORFS) run RUN_LOG_NAME_STEM
 # stock stage reads, keeping its time stamp, whenever the content differs.
 install_stage = cmp -s $(1) $(2) || cp -p $(1) $(2)
 
-.PHONY: synth floorplan place-gp place place-repair place-picture ir-check cts clock-report \
+.PHONY: synth outline floorplan place-gp place place-repair place-picture ir-check cts clock-report \
         route eco final gds final-paths views manifest read-views read-views-fails signoff \
         check-floorplan check-floorplan-fails scan-fails
 
@@ -50,6 +50,12 @@ synth:
 	$(ORFS_RUN) 'DONT_USE_CELLS=$(SYNTH_DONT_USE)' synth
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
 	    $(OPENROAD_RUN) flow/synth_units.tcl
+
+# The outline is frozen in flow/config.mk. This target derives it from the
+# synthesized netlist by the rule of the specification, section 12, and
+# prints the two settings to copy there when the netlist's area changes.
+outline: synth
+	$(call orfs_step,1_3_outline) RUN_SCRIPT=scripts/derive_outline.tcl FLOW_RESULTS=$(FLOW_RESULTS)
 
 floorplan: synth
 	$(ORFS) floorplan

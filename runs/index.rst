@@ -145,3 +145,13 @@ parasitics unless the record says otherwise. Area is standard-cell area.
      - 0 (sign-off; 41,422 after the first pass)
      - 141,031 placed
      - 20,011 placed
+   * - r13
+     - 5b32e37 (r12's build, not rebuilt)
+     - Measurement of release 1.0: cells, flops and area per unit, resets by class, power per unit at TT, clock-gate share and enable duty, hold buffers by class and skew, queue occupancy (runs/r13_measure.rst)
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - as r12
+     - 141,031 placed
+     - 20,011 placed
