@@ -138,3 +138,99 @@ are runs of the top-level testbench (``+test=NAME``) unless stated.
      - Medium
      - Settings are read at Decode and carried with the beat
      - ``config``: register writes between sample beats of their channel
+
+2 Release 1.1 plan
+==================
+
+The area and power plan of release 1.1 (specification, section 14) was
+reviewed against the requirements alone, with the sections of the
+specification that it changes. Each finding below is given with its
+failing case, its severity, the fix and its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - P1
+     - With ``ldpc_ready`` low from reset and a beat offered every cycle,
+       23 beats are accepted. If only the ``ldpc_*`` registers stood
+       behind the output buffer, the 23rd beat would need a 22nd entry
+       of a 21-entry buffer and overwrite a live one
+     - High
+     - The egress has a skid register behind the buffer, which the
+       specification did not describe. Section 9.1 now gives it, and
+       section 14.3 derives 23 - 2 = 21 entries from it. The credit
+       limit stays 22, set on its own
+     - ``backpressure`` reaches 21 entries with both egress registers
+       full (run r13); the buffer's assertion that no write lands on an
+       occupied entry, in every bench run
+   * - P2
+     - If the increment valid bit or the timing-run start travelled in
+       registers that load only on pilot beats, a data beat after a pilot
+       beat would apply the pilot's increment again, and a timing run
+       that starts on a data beat would keep the previous user's pilot
+     - High
+     - Only the operand and product registers load on pilot beats. The
+       valid bits, the run start, the lanes' eligibility and the previous
+       pilot stay on the beat-valid pipeline (section 14.4)
+     - All nine bench runs with W, H and T read back bit-exact; the
+       increment's outputs compared with release 1.0 under their valid
+       bits in every cycle of the nine runs
+   * - P3
+     - "Loaded copy" could be read as the timing group's read-copy queue,
+       whose removal would start a new user's T(u) from an unrelated
+       value
+     - Medium
+     - Section 14.3 names the removed registers. The read-copy queue and
+       its snoop stay
+     - ``words``, ``config`` and ``workload`` read T back; the update
+       side's state compared with release 1.0 in every cycle of the
+       nine runs
+   * - P4
+     - A group gate of the suspend flags enabled only by a write or a
+       clear would not pulse in reset, and a flag set before the reset
+       would survive it
+     - Low
+     - Every group enable includes the synchronized reset, as every gate
+       does (section 11)
+     - ``reset``; the 256 flags compared with release 1.0 in every cycle
+       of the nine runs
+   * - P5
+     - A clock branch delayed after the tree could turn a skew-free scan
+       link or functional path into a hold miss
+     - Medium
+     - The delay runs before hold and timing repair, which then see every
+       moved branch, and never moves a branch past the mean
+     - Sign-off hold at FF in both modes
+   * - P6
+     - ``scan_out`` ends each chain on an unreset data flop, so it is
+       unknown in functional mode after reset
+     - Low
+     - ``scan_out`` has no functional meaning in functional mode
+       (Ruddock-USRX Interface, section 8), and section 14.2 says so. In
+       the RTL it is tied low until the chains are stitched
+     - Four-state check on the RTL; scan shift simulation on the final
+       netlist
+   * - P7
+     - SRAM addresses and write data are unknown while the enable is low,
+       and a HIST word never written leaves a decision unknown
+     - Low
+     - Section 14.2 counts address and write data as data, since the SRAM
+       ignores them while disabled. W, H and T are unknown after power-up
+       until written (Ruddock-USRX Interface, section 5.3), as in release
+       1.0
+     - Four-state check: every SRAM enable known after reset
+   * - P8
+     - The plan's figures did not add up: 19,482 flops against 19,430,
+       4,763 hold buffers against 4,766, the basis of 59.6 mW, and a
+       94 ps lead larger than the flop arrival spread
+     - Low
+     - Section 14.1 gives the RTL and routed counts, the three untimed
+       buffers and the SRAM share of the power; section 14.5 says that
+       the lead comes from timing reports with the 5% derate
+     - Run r13 record

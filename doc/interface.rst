@@ -174,8 +174,9 @@ SRAM. No port accepts a transfer while the logic behind it is in reset.
 7.2 Length
 ----------
 
-The minimum length of a reset pulse is 3 cycles of ``clk``. Every flop,
-clock gate, pipeline stage and handshake is cleared within it, since the
+The minimum length of a reset pulse is 3 cycles of ``clk``. Every valid
+bit, counter, pointer, flag and register with a reset value, every clock
+gate, pipeline stage and handshake is cleared within it, since the
 synchronizer's third stage holds the logic in reset for three cycles and
 every clock gate's enable includes that reset.
 

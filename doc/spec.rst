@@ -562,11 +562,15 @@ write-buffer entries suffice.
 9.1 Output buffer
 -----------------
 
-Every accepted beat is written to the output buffer at the end of cycle 10, with its
-LLRs, bits, tags, flags and exclusion bits (170 bits). The egress takes the
-oldest entry when its minislot's decision is known, or, for a configuration
-beat, when its response is known, and when the ``ldpc_*`` registers are
-empty or being taken. A hit erases the entry's LLRs at the egress.
+Every accepted beat is written to the output buffer at the end of cycle 10,
+with its LLRs, bits, tags, flags and exclusion bits (170 bits). The egress
+takes the oldest entry when its minislot's decision is known, or, for a
+configuration beat, when its response is known, and when its skid register
+is empty. The entry moves into the ``ldpc_*`` registers when they are empty
+or being taken, and otherwise into the skid register, from which it moves
+into the ``ldpc_*`` registers once they are taken. ``ldpc_ready`` therefore
+selects only between the two registers' next values and reaches no clock
+gate. A hit erases the entry's LLRs at the egress.
 
 9.2 Credit
 ----------
@@ -598,9 +602,11 @@ hazard stall.
 10 Reset
 ========
 
-``rst_n`` passes a three-stage synchronizer on both edges. Every other flop
-resets synchronously from the third stage, since the kit's scan flops have
-no asynchronous reset. The second stage clears ``fft_ready`` and
+``rst_n`` passes a three-stage synchronizer on both edges. Every flop that
+holds control state, or whose reset value a port shows, resets
+synchronously from the third stage, since the kit's scan flops have no
+asynchronous reset. Data registers whose use a reset control bit
+qualifies have no reset (section 14.2). The second stage clears ``fft_ready`` and
 ``ldpc_valid`` one edge before the third stage puts the logic in reset, so
 no beat is transferred on either port at or after the edge where the logic
 enters reset.
@@ -614,7 +620,7 @@ Edge           Event after ``rst_n`` falls
 E+1            First stage low
 E+2            Second stage low
 E+3            Third stage low, ``fft_ready`` and ``ldpc_valid`` low
-E+4            Every flop takes its reset value (the logic enters reset)
+E+4            Every reset flop takes its reset value (the logic enters reset)
 =============  ===============================================================
 
 After ``rst_n`` rises between edges R and R+1, the third stage is high from
@@ -627,7 +633,7 @@ Channel registers, noise weights and suspend flags take their reset values.
 
 The minimum reset length is 3 cycles of ``clk``. The first stage then
 samples ``rst_n`` low at three edges, and the logic is held in reset for
-three cycles. Every flop resets in the first of them, and every clock
+three cycles. Every reset flop resets in the first of them, and every clock
 gate's enable includes the synchronized reset, so its latch opens in the
 same cycle. A shorter pulse that the first stage samples at least once
 still resets the whole block.
@@ -874,7 +880,9 @@ r10 and is frozen (section 12).
 =====================================
 
 Release 1.0 (run r12) meets every target at 131,405 synthesized cells,
-20,011 um2 of placed standard cells and 95.7 mW on the workload at TT. Run
+20,011 um2 of placed standard cells and 95.7 mW on the workload at TT. Of
+the power, 36.1 mW is the SRAMs' (22.1 mW from their typical view and the
+2 mW each of the requirements), which leaves 59.6 mW to the logic. Run
 r13 measured where that size and power sit, on r12's own build, and the
 changes below follow from its figures. Function, ports, the seven macros and
 every target stay as in release 1.0, and port behaviour stays cycle for
@@ -900,13 +908,16 @@ Ungated flops                   1,782, of which the 1,280 suspend flags and
                                 cycles
 ``u_increment``                 Stage enables high in 98.8% of cycles, while
                                 about 10% of subcarriers per lane are pilots
-Resets                          885 control flops and 3,387 data flops
-                                reset, 15,210 data flops unreset
+Resets                          Of 19,482 flops in the RTL (19,430 after
+                                synthesis and floorplan remove unread
+                                ones), 885 control and 3,387 data flops
+                                reset, 15,210 unreset
 Update queue                    17 entries, at most 8 used
 Decision queue                  5 entries, at most 2 used
 Output buffer                   24 entries, at most 21 used
 Hold buffers                    4,766: 1,664 on scan links, 1,980 on SRAM
-                                write-data pins, 1,119 on functional paths
+                                write-data pins, 1,119 on functional paths,
+                                3 on no timed path
 ==============================  ============================================
 
 14.2 Resets
@@ -920,9 +931,12 @@ read returns (section 6), and the LDPC port register, whose outputs are
 zero after reset. Every other register holds data whose use is qualified by
 a reset control bit, so its value after reset reaches no port, control
 output, clock-gate enable or SRAM enable before it is written, and it has no
-reset. Release 1.0 already follows this rule for 15,210 of its flops. The
-24 hit flags of the output buffer, which are read only through a ready
-entry, lose their reset.
+reset. An SRAM's address and write data count as data, since the SRAM
+ignores them while its enable is low, and ``scan_out`` has no functional
+meaning in functional mode (Ruddock-USRX Interface, section 8). Release 1.0
+already follows this rule for 15,210 of its flops. The hit flags of the
+output buffer, which are read only through a ready entry and are written
+with the entry, lose their reset.
 
 14.3 Storage
 ------------
@@ -940,27 +954,39 @@ the LDPC port, so the port register and the skid register are both full.
 The buffer therefore holds at most 21 entries, and it is built with 21.
 The credit limit stays at 22, set on its own.
 
-The timing group has one field a word, so its base word, loaded copy, field
-select and Memory-stage field register reach no output. They are not built.
+The timing group has one field a word. Its working word is then the held
+field itself, and a released beat of the same tag always takes the
+previous result, so the base word, the apply stage's copy of the loaded
+word, the field selects and the Memory-stage field register reach no
+output, and they are not built. The read-copy queue and its snoop stay,
+since they carry T(u) from the SRAM to the update side.
 
 14.4 Clock gating
 -----------------
 
 The suspend flags and their channel fields are clock-gated in groups of
-users, on a write to a user of the group or on the frame-start clear. The
-increment's operand and stage registers load only for beats with at least
-one pilot lane, so that its products and adders are still on data beats.
-Registers that carry state across beats keep their load conditions, and
-the update side reads increments and terms only under their valid bits.
+users, on a write to a user of the group, on the frame-start clear or in
+reset, like every gate (section 11). The increment's operand and product
+registers load only for beats with at least one pilot lane, so that its
+products and adders are still on data beats. The beat's valid bit, its
+timing-run start, the lanes' eligibility and every register that carries
+state across beats (the previous pilot and its valid bit) keep their load
+conditions on the beat-valid pipeline, and the update side reads
+increments and terms only under their valid bits, so a data beat after a
+pilot beat never applies that pilot's increment again.
 
 14.5 Clock tree
 ---------------
 
-After the tree is built, each clock gate whose registers arrive more than a
-set margin ahead of the mean ungated register arrival has its own clock
-input delayed by tree buffers, so that its branch ends near that mean. In
-run r12 the capture flops of the accumulate loop were clocked 62 ps to
-94 ps ahead of their launch, which cost setup on the loop.
+After the tree is built, and before hold and timing repair, each clock
+gate whose registers arrive more than a set margin ahead of the mean
+ungated register arrival has its own clock input delayed by tree buffers,
+so that its branch ends near that mean and never past it. On average the
+gated registers are not early (228.4 ps at FF against 225.0 ps for the
+ungated ones in run r13), but in run r12's worst setup paths the capture
+flops of the accumulate loop were clocked 62 ps to 94 ps ahead of their
+launch (timing reports with the 5% derate), which cost setup on the loop.
+Hold repair, which follows, sees every moved branch.
 
 14.6 Outline
 ------------

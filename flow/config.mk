@@ -51,11 +51,13 @@ export ADDER_MAP_FILE =
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The outline is frozen at RTL freeze. It was sized at 54% utilization from
-# the synthesized area of run r10 (specification, sections 12 and 13), and
-# the floorplan check reports what utilization a new netlist gives in it.
-export DIE_AREA           = 0 0 281.880 187.920
-export CORE_AREA          = 2.160 2.160 279.720 185.760
+# The outline is frozen. It was derived at 54% utilization from the
+# synthesized area of the release 1.1 netlist, 17,988.7 um2 of cells at scan
+# size and 8,778.0 um2 of macros (make outline; specification, sections 12
+# and 14.6), and the floorplan check reports what utilization a new netlist
+# gives in it.
+export DIE_AREA           = 0 0 278.640 185.760
+export CORE_AREA          = 2.160 2.160 276.480 183.600
 export USRX_UTILIZATION   = 54
 export USRX_DIE_MARGIN    = 2.16
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl

@@ -50,8 +50,13 @@ module usrx #(
 
   localparam int CHANNELS   = 8 * LANES;
   localparam int CHAN_BITS  = $clog2(CHANNELS);
-  localparam int DEPTH      = 24;
+  localparam int DEPTH      = 21;
   localparam int ENTRY_BITS = 1 + LANES + 3 + 8 + CHAN_BITS + 4 * LANES + 72 * LANES;
+
+  // The credit limit stays at 22, as the no-stall bound needs, and admits 23
+  // beats. The buffer fills beyond its open minislot only while the port and
+  // skid registers hold two of them, so at most 21 entries are occupied.
+  localparam int CREDIT_LIMIT = 22;
 
   // The flow stitches the scan chains and connects scan_in and scan_out, so
   // scan_out is tied low here.
@@ -91,9 +96,9 @@ module usrx #(
   logic                  timing_run_start_c1;
 
   usrx_ingress #(
-    .LANES     (LANES),
-    .CHAN_BITS (CHAN_BITS),
-    .DEPTH     (DEPTH)
+    .LANES        (LANES),
+    .CHAN_BITS    (CHAN_BITS),
+    .CREDIT_LIMIT (CREDIT_LIMIT)
   ) u_ingress (
     .clk                 (clk),
     .rst                 (rst),
@@ -186,9 +191,11 @@ module usrx #(
   logic [2*LANES-1:0]    kind_c6;
   logic [4*LANES-1:0]    bits_c6;
   logic [7:0]            noise_c6;
+  logic [2*LANES-1:0]    kind_c7;
   logic [4*LANES-1:0]    bits_c7;
   logic [16*LANES-1:0]   i_c7;
   logic [16*LANES-1:0]   q_c7;
+  logic [2*LANES-1:0]    kind_c8;
   logic [4*LANES-1:0]    bits_c8;
   logic                  exclude_en_c8;
   logic [15:0]           excl_thr_c8;
@@ -198,6 +205,7 @@ module usrx #(
   logic [3:0]            step_c9;
   logic                  ms_first_c9;
   logic                  timing_run_start_c9;
+  logic [2*LANES-1:0]    kind_c10;
   logic [4*LANES-1:0]    bits_c10;
   logic                  detect_en_c10;
   logic                  cfg_c11;
@@ -259,9 +267,11 @@ module usrx #(
     .kind_c6              (kind_c6),
     .bits_c6              (bits_c6),
     .noise_c6             (noise_c6),
+    .kind_c7              (kind_c7),
     .bits_c7              (bits_c7),
     .i_c7                 (i_c7),
     .q_c7                 (q_c7),
+    .kind_c8              (kind_c8),
     .bits_c8              (bits_c8),
     .exclude_en_c8        (exclude_en_c8),
     .excl_thr_c8          (excl_thr_c8),
@@ -271,6 +281,7 @@ module usrx #(
     .step_c9              (step_c9),
     .ms_first_c9          (ms_first_c9),
     .timing_run_start_c9  (timing_run_start_c9),
+    .kind_c10             (kind_c10),
     .bits_c10             (bits_c10),
     .detect_en_c10        (detect_en_c10),
     .cfg_c11              (cfg_c11),
@@ -429,7 +440,10 @@ module usrx #(
     .pilot_q_c7          (pilot_q_c7),
     .step_c8             (step_c8),
     .step_c9             (step_c9),
+    .kind_c7             (kind_c7),
+    .kind_c8             (kind_c8),
     .kind_c9             (kind_c9),
+    .kind_c10            (kind_c10),
     .excl_c9             (excl_c9),
     .timing_run_start_c9 (timing_run_start_c9),
     .inc_valid_c11       (inc_valid_c11),

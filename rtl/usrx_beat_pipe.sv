@@ -51,9 +51,11 @@ module usrx_beat_pipe #(
   output logic [2*LANES-1:0]     kind_c6,
   output logic [4*LANES-1:0]     bits_c6,
   output logic [7:0]             noise_c6,
+  output logic [2*LANES-1:0]     kind_c7,
   output logic [4*LANES-1:0]     bits_c7,
   output logic [16*LANES-1:0]    i_c7,
   output logic [16*LANES-1:0]    q_c7,
+  output logic [2*LANES-1:0]     kind_c8,
   output logic [4*LANES-1:0]     bits_c8,
   output logic                   exclude_en_c8,
   output logic [15:0]            excl_thr_c8,
@@ -63,6 +65,7 @@ module usrx_beat_pipe #(
   output logic [3:0]             step_c9,
   output logic                   ms_first_c9,
   output logic                   timing_run_start_c9,
+  output logic [2*LANES-1:0]     kind_c10,
   output logic [4*LANES-1:0]     bits_c10,
   output logic                   detect_en_c10,
 
@@ -272,10 +275,12 @@ module usrx_beat_pipe #(
   assign bits_c6  = tag[6][BITS_TOP -: 4 * LANES];
   assign noise_c6 = noise[6];
 
+  assign kind_c7 = tag[7][KIND_TOP -: 2 * LANES];
   assign bits_c7 = tag[7][BITS_TOP -: 4 * LANES];
   assign i_c7    = sample_i[7];
   assign q_c7    = sample_q[7];
 
+  assign kind_c8       = tag[8][KIND_TOP -: 2 * LANES];
   assign bits_c8       = tag[8][BITS_TOP -: 4 * LANES];
   assign exclude_en_c8 = exclude_en[8];
   assign excl_thr_c8   = excl_thr[8];
@@ -287,6 +292,7 @@ module usrx_beat_pipe #(
   assign ms_first_c9         = tag[9][FLAG_TOP - 1];
   assign timing_run_start_c9 = tag[9][FLAG_TOP - 6];
 
+  assign kind_c10      = tag[10][KIND_TOP -: 2 * LANES];
   assign bits_c10      = tag[10][BITS_TOP -: 4 * LANES];
   assign detect_en_c10 = tag[10][FLAG_TOP - 7];
 

@@ -18,7 +18,10 @@ module usrx_increment #(
   input  logic [16*LANES-1:0] pilot_q_c7,
   input  logic [3:0]          step_c8,
   input  logic [3:0]          step_c9,
+  input  logic [2*LANES-1:0]  kind_c7,
+  input  logic [2*LANES-1:0]  kind_c8,
   input  logic [2*LANES-1:0]  kind_c9,
+  input  logic [2*LANES-1:0]  kind_c10,
   input  logic [LANES-1:0]    excl_c9,
   input  logic                timing_run_start_c9,
   output logic [LANES-1:0]    inc_valid_c11,
@@ -31,22 +34,47 @@ module usrx_increment #(
   // Rows are kept modulo 2**WIDTH, which holds any sum of two products
   localparam int WIDTH = 33;
 
-  logic [11:8] stage_clk;
+  // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+  // A lane's stage registers load only for beats that carry a pilot in that
+  // lane, the only beats whose results the update side takes. Exclusion is
+  // known only at cycle 9, so the kind alone decides.
+  logic [2*LANES-1:0] kind [10:7];
+  logic [LANES-1:0]   load [10:7];
+  logic [LANES-1:0]   lane_clk [11:8];
+  logic               beat_clk;
+
+  assign kind[7]  = kind_c7;
+  assign kind[8]  = kind_c8;
+  assign kind[9]  = kind_c9;
+  assign kind[10] = kind_c10;
 
   for (genvar k = 8; k <= 11; k++) begin : g_stage
-    usrx_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (valid[k-1] | rst),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[k])
-    );
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign load[k-1][l] = valid[k-1] & is_pilot(kind[k-1][2*l +: 2]);
+
+      usrx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load[k-1][l] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk[k][l])
+      );
+    end
   end
+
+  usrx_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      ((|load[9]) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
 
   // Eligible pilots
   logic [LANES-1:0] eligible;
 
   for (genvar l = 0; l < LANES; l++) begin : g_eligible
-    assign eligible[l] = (kind_c9[2*l +: 2] == 2'd1 || kind_c9[2*l +: 2] == 2'd2) & ~excl_c9[l];
+    assign eligible[l] = is_pilot(kind_c9[2*l +: 2]) & ~excl_c9[l];
   end
 
   // ==========================================================================
@@ -61,10 +89,16 @@ module usrx_increment #(
     logic [15:0] sample_i;
     logic [15:0] sample_q;
 
-    assign error_i  = error_i_c7[16*l +: 16];
-    assign error_q  = error_q_c7[16*l +: 16];
-    assign sample_i = i_c7[16*l +: 16];
-    assign sample_q = q_c7[16*l +: 16];
+    // The operand registers also serve the slicer and the packet fields, so
+    // they load on every beat. The operands are forced to zero outside
+    // pilots, which keeps the product trees still.
+    logic enable_operands;
+
+    assign enable_operands = is_pilot(kind_c7[2*l +: 2]);
+    assign error_i  = error_i_c7[16*l +: 16] & {16{enable_operands}};
+    assign error_q  = error_q_c7[16*l +: 16] & {16{enable_operands}};
+    assign sample_i = i_c7[16*l +: 16] & {16{enable_operands}};
+    assign sample_q = q_c7[16*l +: 16] & {16{enable_operands}};
 
     // Products as carry-save row pairs, cycle 7
     logic [2*WIDTH-1:0] ii_product;
@@ -108,7 +142,7 @@ module usrx_increment #(
       .rows (iq_product)
     );
 
-    always_ff @(posedge stage_clk[8]) begin
+    always_ff @(posedge lane_clk[8][l]) begin
       ii_rows <= ii_product;
       qq_rows <= qq_product;
       qi_rows <= qi_product;
@@ -150,7 +184,7 @@ module usrx_increment #(
     assign low_carry_i = 1'((16'(pair_i[14:0]) + 16'(pair_i[WIDTH+14:WIDTH])) >> 15);
     assign low_carry_q = 1'((16'(pair_q[14:0]) + 16'(pair_q[WIDTH+14:WIDTH])) >> 15);
 
-    always_ff @(posedge stage_clk[9]) begin
+    always_ff @(posedge lane_clk[9][l]) begin
       upper_i <= {pair_i[2*WIDTH-1:WIDTH+15], pair_i[WIDTH-1:15]};
       upper_q <= {pair_q[2*WIDTH-1:WIDTH+15], pair_q[WIDTH-1:15]};
       carry_i <= low_carry_i;
@@ -161,19 +195,25 @@ module usrx_increment #(
     logic signed [17:0] coarse_i;
     logic signed [17:0] coarse_q;
 
-    always_ff @(posedge stage_clk[10]) begin
+    always_ff @(posedge lane_clk[10][l]) begin
       coarse_i <= upper_i[35:18] + upper_i[17:0] + 18'(carry_i);
       coarse_q <= upper_q[35:18] + upper_q[17:0] + 18'(carry_q);
     end
 
     // Step shift and saturation, cycle 10
-    always_ff @(posedge stage_clk[11]) begin
-      inc_i_c11[16*l +: 16] <= saturate(coarse_i >>> step_c10);
-      inc_q_c11[16*l +: 16] <= saturate(coarse_q >>> step_c10);
+    logic [15:0] inc_i;
+    logic [15:0] inc_q;
+
+    always_ff @(posedge lane_clk[11][l]) begin
+      inc_i <= saturate(coarse_i >>> step_c10);
+      inc_q <= saturate(coarse_q >>> step_c10);
     end
+
+    assign inc_i_c11[16*l +: 16] = inc_i;
+    assign inc_q_c11[16*l +: 16] = inc_q;
   end
 
-  always_ff @(posedge stage_clk[10]) begin
+  always_ff @(posedge beat_clk) begin
     step_c10 <= step_c9;
   end
 
@@ -184,19 +224,23 @@ module usrx_increment #(
   // lane follows the nearest eligible lane before it.
   logic [31:0]  previous;
   logic         previous_valid;
-  logic [31:0]  pilot_c8 [LANES];
   logic [31:0]  pilot_c9 [LANES];
   logic [31:0]  prior [LANES+1];
   logic [LANES:0] prior_valid;
 
   for (genvar l = 0; l < LANES; l++) begin : g_pilot
-    always_ff @(posedge stage_clk[8]) begin
-      pilot_c8[l] <= {pilot_q_c7[16*l +: 16], pilot_i_c7[16*l +: 16]};
+    logic [31:0] held_c8;
+    logic [31:0] held_c9;
+
+    always_ff @(posedge lane_clk[8][l]) begin
+      held_c8 <= {pilot_q_c7[16*l +: 16], pilot_i_c7[16*l +: 16]};
     end
 
-    always_ff @(posedge stage_clk[9]) begin
-      pilot_c9[l] <= pilot_c8[l];
+    always_ff @(posedge lane_clk[9][l]) begin
+      held_c9 <= held_c8;
     end
+
+    assign pilot_c9[l] = held_c9;
   end
 
   assign prior[0]       = previous;
@@ -207,7 +251,9 @@ module usrx_increment #(
     assign prior_valid[l+1] = eligible[l] | prior_valid[l];
   end
 
-  always_ff @(posedge stage_clk[10]) begin
+  // Previous carries state across beats, but only an eligible pilot changes
+  // it, so loading it on pilot beats alone keeps it exact.
+  always_ff @(posedge beat_clk) begin
     previous <= prior[LANES];
   end
 
@@ -273,7 +319,7 @@ module usrx_increment #(
           chosen = candidates[c];
     end
 
-    always_ff @(posedge stage_clk[10]) begin
+    always_ff @(posedge lane_clk[10][l]) begin
       cross_rows <= chosen;
     end
 
@@ -288,9 +334,13 @@ module usrx_increment #(
       .pair     (pair)
     );
 
-    always_ff @(posedge stage_clk[11]) begin
-      term_c11[19*l +: 19] <= 19'((pair[WIDTH-1:0] + pair[2*WIDTH-1:WIDTH]) >> 14);
+    logic [18:0] term;
+
+    always_ff @(posedge lane_clk[11][l]) begin
+      term <= 19'((pair[WIDTH-1:0] + pair[2*WIDTH-1:WIDTH]) >> 14);
     end
+
+    assign term_c11[19*l +: 19] = term;
   end
 
   // ==========================================================================
@@ -313,6 +363,10 @@ module usrx_increment #(
   // ==========================================================================
   // Arithmetic
   // ==========================================================================
+  function automatic logic is_pilot(input logic [1:0] lane_kind);
+    return (lane_kind == 2'd1) | (lane_kind == 2'd2);
+  endfunction
+
   function automatic logic [15:0] saturate(input logic signed [17:0] value);
     if (value > 18'sd32767)
       return 16'h7fff;

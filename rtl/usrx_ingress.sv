@@ -4,9 +4,9 @@
 // ----------------------------------------------------------------------------
 
 module usrx_ingress #(
-  parameter int LANES     = 2,
-  parameter int CHAN_BITS = $clog2(8 * LANES),
-  parameter int DEPTH     = 24
+  parameter int LANES        = 2,
+  parameter int CHAN_BITS    = $clog2(8 * LANES),
+  parameter int CREDIT_LIMIT = 22
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -51,8 +51,8 @@ module usrx_ingress #(
   output logic                   timing_run_start_c1
 );
 
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
-  localparam logic [COUNT_BITS-1:0] CREDIT_LIMIT = COUNT_BITS'(DEPTH - 2);
+  localparam int COUNT_BITS = $clog2(CREDIT_LIMIT + 3);
+  localparam logic [COUNT_BITS-1:0] LIMIT = COUNT_BITS'(CREDIT_LIMIT);
 
   // ==========================================================================
   // Input register
@@ -187,8 +187,8 @@ module usrx_ingress #(
   logic [COUNT_BITS:0] state_kept;
   logic [COUNT_BITS:0] state_next;
 
-  assign state_sent = {open_next & (claim_sent <= CREDIT_LIMIT), rst ? '0 : count_sent};
-  assign state_kept = {open_next & (claim_kept <= CREDIT_LIMIT), rst ? '0 : count_kept};
+  assign state_sent = {open_next & (claim_sent <= LIMIT), rst ? '0 : count_sent};
+  assign state_kept = {open_next & (claim_kept <= LIMIT), rst ? '0 : count_kept};
 
   usrx_port_select #(
     .WIDTH (COUNT_BITS + 1)

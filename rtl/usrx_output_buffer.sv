@@ -6,7 +6,7 @@
 module usrx_output_buffer #(
   parameter int LANES      = 2,
   parameter int CHAN_BITS  = $clog2(8 * LANES),
-  parameter int DEPTH      = 24,
+  parameter int DEPTH      = 21,
   parameter int ENTRY_BITS = 1 + LANES + 3 + 8 + CHAN_BITS + 4 * LANES + 72 * LANES,
   parameter int INDEX_BITS = $clog2(DEPTH)
 ) (
@@ -142,11 +142,9 @@ module usrx_output_buffer #(
     always_ff @(posedge clk) begin
       if (rst) begin
         ready[e]   <= 1'b0;
-        hit[e]     <= 1'b0;
         pending[e] <= 1'b0;
       end else if (write_here) begin
         ready[e]   <= cfg_c11 ? local_answer : ms_last_c11;
-        hit[e]     <= ~cfg_c11 & hit_c11;
         pending[e] <= ~cfg_c11 & ~ms_last_c11;
       end else if (pop_here) begin
         ready[e] <= 1'b0;
@@ -154,9 +152,17 @@ module usrx_output_buffer #(
         ready[e] <= 1'b1;
       end else if (decide & pending[e]) begin
         ready[e]   <= 1'b1;
-        hit[e]     <= hit_c11;
         pending[e] <= 1'b0;
       end
+    end
+
+    // The hit flag has no reset. It is read only through a ready entry, and
+    // an entry becomes ready only after its first write, which sets the flag.
+    always_ff @(posedge clk) begin
+      if (write_here)
+        hit[e] <= ~cfg_c11 & hit_c11;
+      else if (~pop_here & ~answer_here & decide & pending[e])
+        hit[e] <= hit_c11;
     end
   end
 
@@ -175,5 +181,20 @@ module usrx_output_buffer #(
     if (head_hit)
       head[72*LANES-1:0] = '0;
   end
+
+  // Checks
+  logic [INDEX_BITS:0] occupancy;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      occupancy <= '0;
+    else
+      occupancy <= occupancy + (INDEX_BITS+1)'(valid_c11) - (INDEX_BITS+1)'(pop);
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !(valid_c11 & !pop & (occupancy == (INDEX_BITS+1)'(DEPTH))))
+    else $error("usrx_output_buffer overflow");
+  assert property (@(posedge clk) disable iff (rst) !(pop & (occupancy == '0)))
+    else $error("usrx_output_buffer underflow");
 
 endmodule

@@ -91,14 +91,32 @@ module usrx_slicer #(
     always_ff @(posedge stage_clk[7]) begin
       error_i_c7[16*l +: 16] <= error_i;
       error_q_c7[16*l +: 16] <= error_q;
+    end
+
+    // Polarity-corrected pilot, loaded for pilots alone
+    logic        pilot_clk;
+    logic [15:0] pilot_i;
+    logic [15:0] pilot_q;
+
+    usrx_clock_gate u_pilot_gate (
+      .clk         (clk),
+      .enable      ((valid[6] & ((kind == PILOT_PLUS) | (kind == PILOT_MINUS))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (pilot_clk)
+    );
+
+    always_ff @(posedge pilot_clk) begin
       if (kind == PILOT_MINUS) begin
-        pilot_i_c7[16*l +: 16] <= saturate(-17'(value_i));
-        pilot_q_c7[16*l +: 16] <= saturate(-17'(value_q));
+        pilot_i <= saturate(-17'(value_i));
+        pilot_q <= saturate(-17'(value_q));
       end else begin
-        pilot_i_c7[16*l +: 16] <= value_i;
-        pilot_q_c7[16*l +: 16] <= value_q;
+        pilot_i <= value_i;
+        pilot_q <= value_q;
       end
     end
+
+    assign pilot_i_c7[16*l +: 16] = pilot_i;
+    assign pilot_q_c7[16*l +: 16] = pilot_q;
 
     // ========================================================================
     // Squares by byte, cycle 7

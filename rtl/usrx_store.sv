@@ -148,7 +148,7 @@ module usrx_store (
 
   usrx_store_fifo #(
     .WIDTH ($bits(beat_t)),
-    .DEPTH (16)
+    .DEPTH (8)
   ) u_update_queue (
     .clk       (clk),
     .rst       (rst),
@@ -162,7 +162,7 @@ module usrx_store (
 
   usrx_store_fifo #(
     .WIDTH ($bits(decision_t)),
-    .DEPTH (4)
+    .DEPTH (2)
   ) u_decision_queue (
     .clk       (clk),
     .rst       (rst),
@@ -213,6 +213,7 @@ module usrx_store (
   usrx_store_suspend u_suspend (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .clear         (release_sample & head.frame_first),
     .clear_channel (head.channel),
     .write         ((decision_pop & decision.hit) | (release_access & (head_target == TARGET_SUSPEND) & head_write)),
@@ -497,9 +498,10 @@ module usrx_store (
   logic [31:0] timing_read_data;
 
   usrx_store_group #(
-    .SRAMS       (1),
-    .FIELDS      (1),
-    .FIELD_WIDTH (32)
+    .SRAMS         (1),
+    .FIELDS        (1),
+    .FIELD_WIDTH   (32),
+    .MEMORY_OUTPUT (1'b0)
   ) u_timing (
     .clk             (clk),
     .rst             (rst),
@@ -507,7 +509,7 @@ module usrx_store (
     .read            (timing_read),
     .read_tag        (dec_user),
     .read_field      (1'b1),
-    // The pipeline never reads T, so synthesis removes this register
+    // The pipeline never reads T, so the field register is not built
     /* verilator lint_off PINCONNECTEMPTY */
     .memory_field    (),
     /* verilator lint_on PINCONNECTEMPTY */

@@ -17,6 +17,7 @@ module usrx_store_fifo #(
   output logic [WIDTH-1:0] head
 );
 
+  // The pointers wrap by overflow, so DEPTH must be a power of two
   localparam int INDEX_WIDTH = $clog2(DEPTH);
 
   logic [INDEX_WIDTH:0]   write_pointer;

@@ -4,13 +4,14 @@
 // ----------------------------------------------------------------------------
 
 module usrx_store_group #(
-  parameter  int SRAMS        = 4,
-  parameter  int FIELDS       = 4,
-  parameter  int FIELD_WIDTH  = 32,
-  parameter  int COPIES       = 8,
-  parameter  int BUFFERS      = 4,
-  localparam int WORD_WIDTH   = FIELDS * FIELD_WIDTH,
-  localparam int TAG_WIDTH    = 8 + $clog2(SRAMS)
+  parameter  int SRAMS         = 4,
+  parameter  int FIELDS        = 4,
+  parameter  int FIELD_WIDTH   = 32,
+  parameter  int COPIES        = 8,
+  parameter  int BUFFERS       = 4,
+  parameter  bit MEMORY_OUTPUT = 1'b1,
+  localparam int WORD_WIDTH    = FIELDS * FIELD_WIDTH,
+  localparam int TAG_WIDTH     = 8 + $clog2(SRAMS)
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -19,7 +20,9 @@ module usrx_store_group #(
   // Decode
   input  logic                          read,
   input  logic [TAG_WIDTH-1:0]          read_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [FIELDS-1:0]             read_field,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Memory stage
   output logic [FIELD_WIDTH-1:0]        memory_field,
@@ -69,17 +72,13 @@ module usrx_store_group #(
   logic                   working_valid;
   logic [TAG_WIDTH-1:0]   working_tag;
   logic [WORD_WIDTH-1:0]  working_word;
-  logic [WORD_WIDTH-1:0]  base_word;
   logic [FIELD_WIDTH-1:0] held_field;
-  logic [FIELDS-1:0]      held_select;
   logic                   dirty;
   logic                   due;
 
   logic                   apply_use;
   logic [TAG_WIDTH-1:0]   apply_tag;
-  logic [FIELDS-1:0]      apply_field;
   logic                   apply_bypass;
-  logic [WORD_WIDTH-1:0]  apply_loaded;
   logic [FIELD_WIDTH-1:0] next_field;
 
   // SRAM port, reads first
@@ -92,7 +91,6 @@ module usrx_store_group #(
   // Memory stage
   logic                  memory_valid;
   logic [TAG_WIDTH-1:0]  memory_tag;
-  logic [FIELDS-1:0]     memory_select;
   logic [SRAMS-1:0]      memory_sram;
   logic [WORD_WIDTH-1:0] stored_word;
   logic [WORD_WIDTH-1:0] memory_word;
@@ -104,10 +102,8 @@ module usrx_store_group #(
       memory_valid <= read;
   end
 
-  always_ff @(posedge clk) begin
-    memory_tag    <= read_tag;
-    memory_select <= read_field;
-  end
+  always_ff @(posedge clk)
+    memory_tag <= read_tag;
 
   assign memory_sram = sram_select(memory_tag);
 
@@ -120,17 +116,26 @@ module usrx_store_group #(
 
   assign memory_word = forward ? forward_word : stored_word;
 
-  logic memory_clk;
+  // Memory-stage field
+  if (MEMORY_OUTPUT) begin : g_memory_field
+    logic [FIELDS-1:0] memory_select;
+    logic              memory_clk;
 
-  usrx_clock_gate u_memory_gate (
-    .clk         (clk),
-    .enable      (memory_valid | rst),
-    .test_enable (scan_en),
-    .gated_clk   (memory_clk)
-  );
+    always_ff @(posedge clk)
+      memory_select <= read_field;
 
-  always_ff @(posedge memory_clk)
-    memory_field <= field_select(memory_word, memory_select);
+    usrx_clock_gate u_memory_gate (
+      .clk         (clk),
+      .enable      (memory_valid | rst),
+      .test_enable (scan_en),
+      .gated_clk   (memory_clk)
+    );
+
+    always_ff @(posedge memory_clk)
+      memory_field <= field_select(memory_word, memory_select);
+  end else begin : g_memory_unused
+    assign memory_field = '0;
+  end
 
   // Write buffer
   usrx_store_write_buffer #(
@@ -187,8 +192,6 @@ module usrx_store_group #(
   logic                   release_clk;
 
   assign bypass        = (apply_use | working_valid) & ((apply_use ? apply_tag : working_tag) == release_tag);
-  assign same_field    = apply_use & (apply_tag == release_tag) & (apply_field == release_field);
-  assign newest_word   = (apply_use & ~apply_bypass) ? apply_loaded : working_word;
   assign settled_field = bypass ? field_select(newest_word, release_field) : field_select(loaded_word, release_field);
 
   usrx_clock_gate u_release_gate (
@@ -207,9 +210,7 @@ module usrx_store_group #(
 
   always_ff @(posedge release_clk) begin
     apply_tag    <= release_tag;
-    apply_field  <= release_field;
     apply_bypass <= bypass;
-    apply_loaded <= loaded_word;
     accumulated  <= same_field ? next_field : settled_field;
   end
 
@@ -231,8 +232,6 @@ module usrx_store_group #(
 
   always_ff @(posedge working_clk) begin
     held_field  <= next_field;
-    held_select <= apply_field;
-    base_word   <= apply_bypass ? working_word : apply_loaded;
     working_tag <= apply_tag;
   end
 
@@ -240,11 +239,38 @@ module usrx_store_group #(
   // The newest copy is the base word with the held field laid over it. The
   // write-back, the read-copy snoop and the next settled field all read it
   // there, so none of them waits for the base word.
-  always_comb begin
-    working_word = base_word;
-    for (int f = 0; f < FIELDS; f++)
-      if (held_select[f])
-        working_word[f*FIELD_WIDTH +: FIELD_WIDTH] = held_field;
+  if (FIELDS > 1) begin : g_fields
+    logic [FIELDS-1:0]     apply_field;
+    logic [WORD_WIDTH-1:0] apply_loaded;
+    logic [FIELDS-1:0]     held_select;
+    logic [WORD_WIDTH-1:0] base_word;
+
+    assign same_field  = apply_use & (apply_tag == release_tag) & (apply_field == release_field);
+    assign newest_word = (apply_use & ~apply_bypass) ? apply_loaded : working_word;
+
+    always_ff @(posedge release_clk) begin
+      apply_field  <= release_field;
+      apply_loaded <= loaded_word;
+    end
+
+    always_ff @(posedge working_clk) begin
+      held_select <= apply_field;
+      base_word   <= apply_bypass ? working_word : apply_loaded;
+    end
+
+    always_comb begin
+      working_word = base_word;
+      for (int f = 0; f < FIELDS; f++)
+        if (held_select[f])
+          working_word[f*FIELD_WIDTH +: FIELD_WIDTH] = held_field;
+    end
+  end else begin : g_word
+    // The held field is the whole word, so no base word is kept. A release
+    // that matches the apply stage always takes its result, so the settled
+    // field needs only the working word or the loaded copy.
+    assign same_field   = apply_use & (apply_tag == release_tag);
+    assign newest_word  = working_word;
+    assign working_word = held_field;
   end
 
   // Write-back and state bits
