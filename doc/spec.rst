@@ -579,14 +579,17 @@ Let C be the number of accepted beats not yet transferred on the LDPC port.
 Every ``fft_*`` input goes straight into a flop, so a beat accepted at an
 edge is known only in the next cycle. ``fft_ready`` is a flop whose next
 value is high when C plus one possible acceptance at this edge is at most
-N - 2, the logic is out of reset and the guard of section 9.3 is off. N is
-the output-buffer depth, 24.
+the credit limit of 22, the logic is out of reset and the guard of section
+9.3 is off.
 
 With ``ldpc_ready`` high, a beat stays in the block at most 22 cycles
 (section 4.2), so the count never passes 22 and the FFT is never stalled,
 whether it offers a beat every cycle or idles. With ``ldpc_ready`` low, the
 pipeline still holds every accepted beat, and at most 23 beats are in the
-block, so no entry is ever overwritten.
+block. The output buffer holds more than the open minislot only while its
+head is decided, and then the ``ldpc_*`` registers and the skid register
+are full, so at most 21 beats are in the buffer. It has 21 entries, and no
+entry is ever overwritten (section 14.3).
 
 9.3 Spacing guard
 -----------------
@@ -662,23 +665,26 @@ The outline is a rectangle of 3:2 with the long side east-west, sized at 54%
 utilization of cells and macros over the core (section 13). The core sits
 2.16 um (eight rows) inside the die, so that W + 2m = 1.5 (H + 2m) and
 W x H is the cell and macro area over 0.54, with the core height rounded to
-eight rows and the width to the site. At RTL freeze the synthesized netlist
-of run r10 held 18,680 um2 of cells, counting each flop at the size of its
-scan twin, and 8,778 um2 of macros, which gives the outline of the
-following table. It is frozen at these figures as fixed values of the flow,
-so that a later netlist does not move an outline that chip integration has
-planned. The floorplan check reports the starting utilization that a
-netlist gives in the frozen core against the 54% target (53.9% in r10).
+eight rows and the width to the site (``make outline``). The synthesized
+netlist of release 1.1 holds 17,988.7 um2 of cells, counting each flop at
+the size of its scan twin, and 8,778.0 um2 of macros, which gives the
+outline of the following table. It is frozen at these figures as fixed
+values of the flow, so that a later netlist does not move an outline that
+chip integration has planned. The floorplan check reports the starting
+utilization that a netlist gives in the frozen core against the 54% target
+(53.8% for the netlist it was derived from).
 
 =========  ==========================  =====================
 Outline    Corners (um)                Size (um)
 =========  ==========================  =====================
-Die        (0, 0) to (281.88, 187.92)  281.88 x 187.92
-Core       (2.16, 2.16) to (279.72,    277.56 x 183.60
-           185.76)
+Die        (0, 0) to (278.64, 185.76)  278.64 x 185.76
+Core       (2.16, 2.16) to (276.48,    274.32 x 181.44
+           183.60)
 =========  ==========================  =====================
 
-The die area is 52,971 um2, within the 53,000 um2 that 54% allows.
+The die area is 51,760 um2, within the 53,000 um2 that 54% allowed release
+1.0. Release 1.0 had a die of 281.88 x 187.92 um (52,971 um2), derived the
+same way from run r10's 18,680 um2 of cells.
 
 The seven macros stand in one row flush with the north core edge, in
 data-flow order from west to east: coef0 to coef3, hist0 and hist1, then
@@ -1013,13 +1019,28 @@ Power at TT        95.7 mW       89.7 mW     6 mW, a tenth of the logic's 59.6 m
 15 RTL freeze
 =============
 
-The RTL is frozen at commit d0d480b, the RTL of run r04, the first run to
-GDS. Every later change to ``rtl/`` needs a reason from a report, the
+The RTL was frozen at commit d0d480b, the RTL of run r04, the first run to
+GDS, for release 1.0. Every later change to ``rtl/`` needs a reason from a report, the
 design review or a failing test, and is listed in the following table with
 that reason.
 
-======  ==========  ============================================================
-Commit  Files       Reason
-======  ==========  ============================================================
-none
-======  ==========  ============================================================
+=======  ===========================  ==================================================
+Commit   Files                        Reason
+=======  ===========================  ==================================================
+b3d9d4b  usrx_store.sv,               Update queue 8 and decision queue 2 entries
+         usrx_store_fifo.sv           behind their heads: run r13, peaks 8 and 2,
+                                      bounds of section 14.3
+b3d9d4b  usrx_store_group.sv,         Timing group without the working-word registers
+         usrx_store.sv                that reach no output with one field a word: run
+                                      r13, section 14.3; review P3
+b3d9d4b  usrx_store_suspend.sv,       Suspend flags and channel fields gated in 16
+         usrx_store.sv                groups: run r13, 1,280 ungated flops changing in
+                                      under 0.02% of cycles, 2.1 mW; review P4
+b3d9d4b  usrx.sv, usrx_ingress.sv,    Output buffer of 21 entries with the credit limit
+         usrx_output_buffer.sv        of 22 on its own, hit flags without reset: run
+                                      r13, peak 21, section 14.3; review P1
+b3d9d4b  usrx.sv, usrx_increment.sv,  Increment stages loaded per lane on pilots, and
+         usrx_slicer.sv,              its operands held at zero on other beats: run r13,
+         usrx_beat_pipe.sv            10.8 mW with enables high in 98.8% of cycles;
+                                      review P2
+=======  ===========================  ==================================================

@@ -71,6 +71,18 @@ break as deliberate, and the bench then holds ``fft_ready`` low from the
 second to the ninth edge after the break (specification section 9.3). That
 check was seen to fail on a scratch copy expecting nine low cycles.
 
+``tests/trace/run.sh`` builds the bench twice, with the RTL of release 1.0
+(commit ea7d71f, read from git) and with the working tree, and compares
+every port and the update side's SRAM ports, responses, operands and
+suspend flag cycle by cycle in all nine runs. The response's entry index is
+left out, since it counts modulo the output-buffer depth. On commit b3d9d4b
+every trace is identical. ``make trace-fails`` runs it on a copy whose
+credit limit is one lower and requires it to fail.
+
+The RTL asserts that no queue, output-buffer entry or write buffer
+overflows or underflows. A copy with the update queue at 4 entries stopped
+the bench on its overflow assertion.
+
 A separate four-state simulation in Icarus (``tests/fourstate/run.sh``)
 resets the RTL from an all-X start for the minimum length and fails if any
 control output is X or Z afterwards. It was seen to fail on a patched copy
@@ -107,7 +119,17 @@ Noise weight clock gate's clock inverted     The register captures the same data
                                              so zero-delay simulation cannot show it
 Demapper stage clock-gate enable stuck at 1  Power only: the next stage loads on its own valid
                                              bit, so the extra loads are never used
+Increment lane clock-gate enable stuck at 1  Power only, new in release 1.1 (survivor 99 on
+                                             commit b3d9d4b): the lane's stage registers then
+                                             load on every beat, and the update side reads
+                                             them only under the lane's valid bit. The bench
+                                             is locked for release 1.1, so its better test, a
+                                             check of the increment's stage registers against
+                                             a pilot-only load, comes after the release
 ===========================================  =================================================
+
+On commit b3d9d4b the check passed with survivors 20 (the noise-weight
+gate's clock inverted), 99 and 107 (the demapper gate) of the draw.
 
 6 Coverage
 ==========

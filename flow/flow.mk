@@ -39,7 +39,7 @@ install_stage = cmp -s $(1) $(2) || cp -p $(1) $(2)
 
 .PHONY: synth outline floorplan place-gp place place-repair place-picture ir-check cts clock-report \
         route eco final gds final-paths views manifest read-views read-views-fails signoff \
-        check-floorplan check-floorplan-fails scan-fails
+        check-floorplan check-floorplan-fails scan-fails trace trace-fails
 
 # ============================================================================
 # Stages
@@ -247,3 +247,19 @@ check-floorplan-fails:
 # simulation must fail.
 scan-fails:
 	bash tests/scan/broken_chain.sh $(FLOW_RESULTS)/6_final.v
+
+# ============================================================================
+# Release comparison
+# ============================================================================
+# Ports and update side traced cycle by cycle against release 1.0, and a
+# copy with a credit limit one lower, which the comparison must fail.
+trace:
+	bash tests/trace/run.sh ea7d71f
+
+trace-fails:
+	rm -rf $(FLOW_WORK)/trace_broken && mkdir -p $(FLOW_WORK)/trace_broken
+	cp -r rtl design.json $(FLOW_WORK)/trace_broken/
+	sed -i 's/localparam int CREDIT_LIMIT = 22;/localparam int CREDIT_LIMIT = 21;/' $(FLOW_WORK)/trace_broken/rtl/usrx.sv
+	grep -q 'CREDIT_LIMIT = 21;' $(FLOW_WORK)/trace_broken/rtl/usrx.sv
+	! bash tests/trace/run.sh ea7d71f $(FLOW_WORK)/trace_broken > $(FLOW_WORK)/trace_broken.txt
+	grep '^FAIL workload: ports differ' $(FLOW_WORK)/trace_broken.txt
