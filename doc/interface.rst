@@ -74,8 +74,9 @@ minislot leaves at most 24 cycles after it entered. The design gives 22.
 4 Backpressure
 ==============
 
-When ``ldpc_ready`` is low, beats collect in the 24-entry output buffer and
-``fft_ready`` falls once more than 22 beats are in the block. No accepted beat
+When ``ldpc_ready`` is low, beats collect in the output buffer and the two
+egress registers, and ``fft_ready`` falls once more than 22 beats are in the
+block. No accepted beat
 is dropped, and the output is the same beat for beat as without
 backpressure. Updates of W, H and T do not wait for the LDPC side, so run
 spacing (rule 6) does not depend on backpressure.

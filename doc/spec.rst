@@ -645,8 +645,10 @@ still resets the whole block.
 ====================
 
 There is one clock. Clock gates are kit ICG cells behind a wrapper. They
-gate pipeline registers by beat valid, working words and queues by enable,
-channel registers by channel and output-buffer entries by write. Every
+gate pipeline registers by beat valid, the increment's lane registers by a
+pilot in the lane (section 14.4), working words and queues by enable,
+channel registers by channel, suspend flags by group of 16 users and
+output-buffer entries by write. Every
 enable includes the synchronized reset. The test enable of every gate is
 ``scan_en``, so every gate passes the clock in shift mode.
 
