@@ -178,9 +178,9 @@ failing case, its severity, the fix and its cover.
      - Only the operand and product registers load on pilot beats. The
        valid bits, the run start, the lanes' eligibility and the previous
        pilot stay on the beat-valid pipeline (section 14.4)
-     - All nine bench runs with W, H and T read back bit-exact; the
-       increment's outputs compared with release 1.0 under their valid
-       bits in every cycle of the nine runs
+     - All nine bench runs with W, H and T read back bit-exact; the update
+       side's SRAM writes, operands and responses identical to release 1.0
+       in every cycle of the nine runs (``make trace``)
    * - P3
      - "Loaded copy" could be read as the timing group's read-copy queue,
        whose removal would start a new user's T(u) from an unrelated
@@ -188,9 +188,9 @@ failing case, its severity, the fix and its cover.
      - Medium
      - Section 14.3 names the removed registers. The read-copy queue and
        its snoop stay
-     - ``words``, ``config`` and ``workload`` read T back; the update
-       side's state compared with release 1.0 in every cycle of the
-       nine runs
+     - ``words``, ``config`` and ``workload`` read T back; the timing
+       SRAM's writes identical to release 1.0 in every cycle of the nine
+       runs (``make trace``)
    * - P4
      - A group gate of the suspend flags enabled only by a write or a
        clear would not pulse in reset, and a flag set before the reset
@@ -198,8 +198,8 @@ failing case, its severity, the fix and its cover.
      - Low
      - Every group enable includes the synchronized reset, as every gate
        does (section 11)
-     - ``reset``; the 256 flags compared with release 1.0 in every cycle
-       of the nine runs
+     - ``reset``; the flag read by the update side identical to release
+       1.0 in every cycle of the nine runs (``make trace``)
    * - P5
      - A clock branch delayed after the tree could turn a skew-free scan
        link or functional path into a hold miss
