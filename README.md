@@ -49,7 +49,8 @@ of the sign-off, and the sign-off figures are in `runs/signoff.csv`.
 
 ## Release 1.0
 
-Release 1.0 is commit ea7d71f (tag `v1.0`), which completes its record,
+Release 1.0 is commit ea7d71f (tag `v1.0` where the tag was kept), which
+completes its record,
 runs/r12_release.rst. Its design and views are those of run r12, built
 from commit 5b32e37. The commits between the two change documents and
 records, and the unit in which the stage-usage report prints memory. The
@@ -57,7 +58,12 @@ one command that rebuilds it from a clean checkout is
 
     make signoff
 
-which runs every stage at the 12 threads that `flow/flow.mk` pins. In r12
+which runs every stage at the 12 threads that `flow/flow.mk` pins. Release
+1.0 stays buildable from its own commit: in a fresh clone, check out
+ea7d71f, link `build/` to an empty folder and run `make signoff` there.
+Its GDS and SPEF carry the time they were written, so a rebuild compares
+them by the content digest that `scripts/manifest.py` now gives beside the
+plain one. In r12
 it took 3 h 53 min on the 15-core machine with 47 GiB, with a peak of
 31.9 GB in detailed route, under the 38 GB bound that the target
 checks. `signoff run signoff/usrx.toml --release` on that build ended in
