@@ -205,8 +205,10 @@ failing case, its severity, the fix and its cover.
        link or functional path into a hold miss
      - Medium
      - The delay runs before hold and timing repair, which then see every
-       moved branch, and never moves a branch past the mean
-     - Sign-off hold at FF in both modes
+       moved branch. The step was tried at the tree stage only (run r15)
+       and is off in release 1.1
+     - Run r15 (tree stage); sign-off hold at FF in both modes once a
+       full run uses it
    * - P6
      - ``scan_out`` ends each chain on an unreset data flop, so it is
        unknown in functional mode after reset

@@ -986,15 +986,17 @@ pilot beat never applies that pilot's increment again.
 14.5 Clock tree
 ---------------
 
-After the tree is built, and before hold and timing repair, each clock
-gate whose registers arrive more than a set margin ahead of the mean
-ungated register arrival has its own clock input delayed by tree buffers,
-so that its branch ends near that mean and never past it. On average the
-gated registers are not early (228.4 ps at FF against 225.0 ps for the
-ungated ones in run r13), but in run r12's worst setup paths the capture
-flops of the accumulate loop were clocked 62 ps to 94 ps ahead of their
-launch (timing reports with the 5% derate), which cost setup on the loop.
-Hold repair, which follows, sees every moved branch.
+The plan was to delay, after the tree is built and before hold and timing
+repair, each clock gate whose registers arrive well ahead of the mean
+ungated register, so that its branch ends near that mean. Run r15 found
+that the gated registers are not early on average (419.8 ps at SS against
+416.5 ps for the ungated ones). The 62 ps to 94 ps of run r12's worst
+setup paths is the lead of the gates' own clock pins over their registers,
+seen with the 5% derate. A version that delays gates by the slack of their
+paths (``flow/cts_balance.tcl``) removed 1,292 hold buffers and the tree
+stage's setup misses, but widened the gated registers' spread from 73 ps
+to 187 ps at SS. It was tried at the tree stage only, so it is off
+(``USRX_CTS_BALANCE``) and release 1.1 keeps the tree of release 1.0.
 
 14.6 Outline
 ------------

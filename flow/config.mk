@@ -99,6 +99,10 @@ export HOLD_SLACK_MARGIN      = 10
 # A register moved off a net that drives tree buffers joins the nearest
 # register net within this reach (um), else gets a buffer of its own.
 export USRX_CTS_REGISTER_REACH = 10
+# Clock gates delayed by tree buffers where the hold and setup shortfall of
+# the paths between their registers and the rest asks for it
+# (flow/cts_balance.tcl, run r15). Tried at the tree stage only, so off.
+export USRX_CTS_BALANCE ?= 0
 
 # ============================================================================
 # ECO on the routed database

@@ -161,6 +161,12 @@ global_connect
 
 source flow/scan_reorder.tcl
 
+# Clock gates delayed where their registers' slack asks for it (run r15).
+# Off unless USRX_CTS_BALANCE is 1, since only the tree stage was tried.
+if {$::env(USRX_CTS_BALANCE)} {
+    source flow/cts_balance.tcl
+}
+
 # The tree before repair, for the clock report
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 if {[info exists ::env(USRX_TREE_ONLY)]} {

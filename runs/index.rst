@@ -155,3 +155,23 @@ parasitics unless the record says otherwise. Area is standard-cell area.
      - as r12
      - 141,031 placed
      - 20,011 placed
+   * - r14
+     - b3d9d4b
+     - ``make signoff`` from a clean checkout of release 1.1's RTL and outline at 12 threads (runs/r14_signoff.rst)
+     - +0.1 at global route
+     - 0.0 at global route
+     - see record
+     - 0
+     - see record
+     - 126,323 placed at place-repair
+     - see record
+   * - r15
+     - r12's placement, flow with flow/cts_balance.tcl
+     - Tree stage alone at 4 threads: clock gates delayed by slack; 3,377 hold buffers against 4,669, setup +0.08 ps against -18.86 ps at the stage's end, gated spread 187 ps at SS; left off (runs/r15_cts_balance.rst)
+     - +0.08 at the tree stage
+     - -0.0002 at the tree stage
+     - +7.5 at the tree stage (placement parasitics)
+     - not run
+     - not run
+     - as r12
+     - as r12 plus 381 buffers
