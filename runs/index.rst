@@ -157,14 +157,14 @@ parasitics unless the record says otherwise. Area is standard-cell area.
      - 20,011 placed
    * - r14
      - b3d9d4b
-     - ``make signoff`` from a clean checkout of release 1.1's RTL and outline at 12 threads (runs/r14_signoff.rst)
-     - +0.1 at global route
-     - 0.0 at global route
-     - see record
+     - ``make signoff`` from a clean checkout of release 1.1's RTL and outline at 12 threads: every check and own check passed but goals (synthesized cells and cell area missed, power met with a stale pending row); 3 h 40 min, detailed route peak 31.0 GB (runs/r14_signoff.rst)
+     - +12.0 (sign-off); +0.1 at global route
+     - 0.0
+     - +2.9 (sign-off, FF)
      - 0
-     - see record
-     - 126,323 placed at place-repair
-     - see record
+     - 0 (sign-off; 38,034 after the first pass)
+     - 136,659 placed
+     - 19,280 placed
    * - r15
      - r12's placement, flow with flow/cts_balance.tcl
      - Tree stage alone at 4 threads: clock gates delayed by slack; 3,377 hold buffers against 4,669, setup +0.08 ps against -18.86 ps at the stage's end, gated spread 187 ps at SS; left off (runs/r15_cts_balance.rst)

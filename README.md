@@ -9,43 +9,48 @@ max-log LLRs. Coefficient, history and timing updates wait for each
 minislot's impulse decision. The block is a flat ASAP7 hard macro, `usrx`,
 at 1.125 GHz with seven SRAM macros.
 
-<img src="runs/r12_route.png" width="600" alt="usrx routed, run r12: macro row north, datapath band south, clock buffers and gates cyan, SLVT red, M7 reservation strips hatched">
+<img src="runs/r14_route.png" width="600" alt="usrx routed, run r14: macro row north, datapath band south, clock buffers and gates cyan, SLVT red, M7 reservation strips hatched">
 
 ## Targets and measured results
 
-Every figure below comes from run r12, one `make signoff` from a clean
-checkout of commit 5b32e37 (RTL d0d480b, frozen), which rebuilt the design
-from synthesis to GDS, wrote the hand-off views, ran the whole sign-off and
-the project's own checks, and ended in **SIGNOFF PASS** at `usrx`
-(runs/r12_signoff.rst). Sign-off times both modes at SS, TT and FF with
-extracted parasitics. Paths through the SRAMs are estimates, since their
-timing views are typical only. "Bench" figures come from the workload run
-of the sign-off, and the sign-off figures are in `runs/signoff.csv`.
+Release 1.0 is the signed-off release. Its figures come from run r12, one
+`make signoff` from a clean checkout of commit 5b32e37 (released as commit
+ea7d71f), which ended in **SIGNOFF PASS** (runs/r12_signoff.rst). The
+release 1.1 work recovers area and power with the same function, ports and
+macros (specification, section 14). Its figures come from run r14, one
+`make signoff` from a clean checkout of commit b3d9d4b: every check and
+every own check passed except the release 1.1 goals, where power met its
+goal and synthesized cells and cell area missed theirs, so release 1.1 is
+not signed off (runs/r14_signoff.rst). Sign-off times both modes at SS, TT
+and FF with extracted parasitics. Paths through the SRAMs are estimates,
+since their timing views are typical only. "Bench" figures come from the
+workload run of the sign-off.
 
-| Target | Requirement | Measured | Commit, run |
+| Target | Requirement | Release 1.0: 5b32e37, r12 | Release 1.1 work: b3d9d4b, r14 |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 889 ps, slack >= 0 | +11.9 ps, sign-off (-1.5 ps at global route, -22.7 ps before the threshold-swap ECO, flow's extraction); +136.8 ps at TT | 5b32e37, r12 |
-| Hold at FF | slack >= 0 | +3.6 ps in both modes, sign-off | 5b32e37, r12 |
-| Accumulate loop | one cycle at 889 ps | worst +14.1 ps at SS (path report, final SPEF); within the sign-off slack above | 5b32e37, r12 |
-| SRAM read to register | meets 889 ps | +101.3 ps at SS, SRAM inputs +31.5 ps (estimate, typical SRAM view; path report on the final database with the final SPEF and flow SDC, `make final-paths`, not sign-off) | 5b32e37, r12 |
-| Uncertainty | 27 ps setup, 8 ps hold | in both mode SDCs, sign-off's sdc check passes | 5b32e37, r12 |
-| FFT port budget, west edge | 355 ps in and out | in SDC from the mean clock arrival; port paths within the worst slack above, port-register skew 29.6 ps, sign-off | 5b32e37, r12 |
-| LDPC port budget, east edge | 445 ps in and out | as above; worst output +202.1 ps at SS (ldpc_user[7]), sign-off | 5b32e37, r12 |
-| Clock tree | one tree, SRAMs with their registers | mean register arrival 359 ps at SS, skew 73.5 ps, port-register skew 29.6 ps (at most 44.5), clock slew 43.4 ps at TT (at most 60), sign-off; SRAMs mean +24.1 ps from the flops at SS, extracted (own clock report) | 5b32e37, r12 |
-| Throughput | 2 subcarriers per cycle, no hazard stall | 2.000, 0 stalls, sign-off bench | 5b32e37, r12 |
-| Latency | last LLR within 24 cycles | 22 cycles, sign-off bench | 5b32e37, r12 |
-| Outline | 3:2, long side east-west, 54% start | frozen at core 277.56 x 183.60 um, die 281.88 x 187.92 um (1.500, 52,971 um2), 53.9% at the floorplan (own floorplan check); 56.9% routed, sign-off | 5b32e37, r12 |
-| Signal layers | M1 to M7, one third of M7 free | M2 to M7, nothing above M7 (sign-off); 1,470 of 4,404 M7 tracks free in 14 strips (33.4%) in the layout and the LEF (own floorplan check) | 5b32e37, r12 |
-| SLVT share | at most 25% of cells | 2.9% of standard cells (4,000 of 140,255) after the ECO (own floorplan check) | 5b32e37, r12 |
-| Static IR drop | 3% per rail | VDD 0.92%, VSS 0.74%, fed at the M8 crossings, sign-off | 5b32e37, r12 |
-| Power | no target | 95.7 mW on the workload at TT, of which SRAMs 36.1 mW (estimate), sign-off | 5b32e37, r12 |
-| Slew | 320 ps on data pins | 0 pins over, worst 315.4 ps at FF, sign-off | 5b32e37, r12 |
-| DRC and LVS | clean | 0 DRC violations, 0 opens and shorts in the metal trace, 0 routing violations, sign-off | 5b32e37, r12 |
-| Cells | about 50,000 planned | 131,405 synthesized, 121,109 logic cells without buffers and ties, 141,031 placed, 20,011 um2, sign-off; planned size corrected in the specification, section 13 | 5b32e37, r12 |
-| SRAM macros | seven | four coefficient and two history fakeram_256x128, one timing fakeram7_256x32; sign-off's macros check passes | 5b32e37, r12 |
-| Scan | full scan, eight chains | eight chains of 2,428 and 2,429 flops, reordered by clock leaf; shift simulation passes on the final netlist | 5b32e37, r12 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, sign-off | 5b32e37, r12 |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches, sign-off; in CI | 5b32e37, r12 |
+| Core clock, setup at SS 0.63 V 100 C | 889 ps, slack >= 0 | +11.9 ps, sign-off | +12.0 ps, sign-off |
+| Hold at FF | slack >= 0 | +3.6 ps in both modes, sign-off | +2.9 ps in both modes, on a scan link (narrower, cause in runs/r14_signoff.rst) |
+| Accumulate loop | one cycle at 889 ps | +14.1 ps at SS (path report, final SPEF) | +12.0 ps at SS (path report, final database) |
+| SRAM read to register | meets 889 ps | +101.3 ps at SS, SRAM inputs +31.5 ps (estimate, path report) | +94.2 ps, SRAM inputs +83.3 ps (estimate, path report) |
+| Uncertainty | 27 ps setup, 8 ps hold | in both mode SDCs, sign-off's sdc check passes | as release 1.0, sdc check passes |
+| FFT port budget, west edge | 355 ps in and out | in SDC from the mean clock arrival, port-register skew 29.6 ps, sign-off | port-register skew 34.2 ps (at most 44.5), sign-off |
+| LDPC port budget, east edge | 445 ps in and out | worst output +202.1 ps at SS (ldpc_user[7]), sign-off | within the worst slack, sign-off |
+| Clock tree | one tree, SRAMs with their registers | skew 73.5 ps, clock slew 43.4 ps at TT (at most 60), sign-off | skew 89.7 ps, clock slew 48.4 ps at TT (at most 60), sign-off |
+| Throughput | 2 subcarriers per cycle, no hazard stall | 2.000, 0 stalls, sign-off bench | 2.000, 0 stalls, sign-off bench |
+| Latency | last LLR within 24 cycles | 22 cycles, sign-off bench | 22 cycles, sign-off bench |
+| Outline | 3:2, long side east-west, 54% start | die 281.88 x 187.92 um (52,971 um2), 53.9% at the floorplan; 56.9% routed | die 278.64 x 185.76 um (51,760 um2), 53.8% at the floorplan; 56.8% routed |
+| Signal layers | M1 to M7, one third of M7 free | M2 to M7; 1,470 of 4,404 M7 tracks free (33.4%) | M2 to M7; 1,456 of 4,354 M7 tracks free (33.4%) |
+| SLVT share | at most 25% of cells | 2.9% after the ECO (own floorplan check) | 2.2% (own floorplan check) |
+| Static IR drop | 3% per rail | VDD 0.92%, VSS 0.74%, sign-off | VDD 0.90%, VSS 0.80%, sign-off |
+| Power, release 1.1 goal | 89.7 mW at TT on the workload | 95.7 mW, of which SRAMs 36.1 mW (estimate), sign-off | **80.3 mW**, goal met; logic 44.1 mW, SRAMs 36.1 mW (estimate), sign-off |
+| Slew | 320 ps on data pins | worst 315.4 ps at FF, sign-off | worst 273.5 ps at FF, sign-off |
+| DRC and LVS | clean | 0 DRC violations, 0 opens and shorts, 0 routing violations, sign-off | 0 DRC violations, 0 opens and shorts, 0 routing violations, sign-off |
+| Synthesized cells, release 1.1 goal | 118,000 | 131,405 | 127,575, goal missed (pending) |
+| Cell area, release 1.1 goal | 18,000 um2 | 20,011 um2, 141,031 placed cells | 19,280 um2, goal missed (pending); 136,659 placed cells |
+| SRAM macros | seven | four coefficient and two history fakeram_256x128, one timing fakeram7_256x32 | as release 1.0 |
+| Scan | full scan, eight chains | eight chains of 2,428 and 2,429 flops; shift simulation passes | eight chains of 2,272 and 2,273 flops; shift simulation passes |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, sign-off | 29 of 30, 18 of 20, sign-off |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches, sign-off | 100% lines, 99.1% branches, sign-off |
 
 ## Release 1.0
 
@@ -82,7 +87,7 @@ threshold-swap ECO on the routed database (`flow/eco.tcl`); GDS, the
 hand-off views, their read-back and manifest; and the whole sign-off with
 the project's own checks (scan shift simulation, four-state simulation,
 floorplan and LEF check, clock report, stage time and memory).
-`signoff/pending` is empty.
+`signoff/pending` was empty for release 1.0.
 
 Open, and known:
 
@@ -104,9 +109,31 @@ Open, and known:
   ungated registers to gated capture flops clocked up to 94 ps early, lie
   within 0.4 ps of it (runs/r12_signoff.rst).
 
-Runs r01 to r12 are kept in `runs/`. The design has one level, so flat
+Runs r01 to r15 are kept in `runs/`. The design has one level, so flat
 timing across a hierarchy does not apply. The SDC sets no slew limit on
 clock paths, so no clock-slew script of its own is needed.
+
+## Release 1.1 work
+
+Closed: the measurement of release 1.0 (run r13), the plan and its review
+(specification, section 14; design review, P1 to P8), the RTL changes with
+ports and update side cycle-identical to release 1.0 (`make trace`), the
+outline derived again at 54% and frozen (`make outline`), and run r14,
+which met every target and the power goal (80.3 mW against 89.7 mW).
+
+Open, in `signoff/pending` with their figures:
+
+- Synthesized cells, 127,575 against the goal of 118,000, and cell area,
+  19,280 um2 against 18,000 um2, after the first attempt. The next two
+  attempts are synthesis without pre-placement fanout buffers (10,029
+  cells) and flops mapped with the kit's inverted output absorbed into
+  logic (13,034 inverters), with the clock step of run r15
+  (`USRX_CTS_BALANCE`, off), which removed 1,292 hold buffers at the tree
+  stage.
+- Hold at FF (+2.9 ps), clock slew (48.4 ps) and the VSS drop (0.80%)
+  ended narrower than release 1.0's; runs/r14_signoff.rst gives the cause.
+- The integration notes still describe release 1.0's views, since release
+  1.1 is not released.
 
 ## Layout of the repository
 
