@@ -157,7 +157,7 @@ parasitics unless the record says otherwise. Area is standard-cell area.
      - 20,011 placed
    * - r14
      - b3d9d4b
-     - ``make signoff`` from a clean checkout of release 1.1's RTL and outline at 12 threads: every check and own check passed but goals (synthesized cells and cell area missed, power met with a stale pending row); 3 h 40 min, detailed route peak 31.0 GB (runs/r14_signoff.rst)
+     - ``make signoff`` from a clean checkout of release 1.1's RTL and outline at 12 threads: every check and own check passed but goals (synthesized cells and cell area missed, power met with a stale pending row), and SIGNOFF OPEN (28 passed, open: goals) on the same build with that row removed; 3 h 40 min, detailed route peak 31.0 GB (runs/r14_signoff.rst)
      - +12.0 (sign-off); +0.1 at global route
      - 0.0
      - +2.9 (sign-off, FF)

@@ -139,8 +139,15 @@ with its figure.
 5 Sign-off with the corrected pending list
 ==========================================
 
-The second sign-off run, on the same build with the power row removed, is
-recorded in ``runs/index.rst`` with its verdict.
+The second sign-off run, on the same build with the power row removed from
+``signoff/pending``, ended as follows::
+
+    OPEN  goals        5 of 7 items passed, 0 s
+    SIGNOFF OPEN usrx (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Everything that failed is on the pending list: synthesized cells and cell
+area. Release 1.1 is therefore not signed off, and release 1.0 remains the
+signed-off release.
 
 .. image:: r14_route.png
    :width: 600

@@ -20,7 +20,8 @@ release 1.1 work recovers area and power with the same function, ports and
 macros (specification, section 14). Its figures come from run r14, one
 `make signoff` from a clean checkout of commit b3d9d4b: every check and
 every own check passed except the release 1.1 goals, where power met its
-goal and synthesized cells and cell area missed theirs, so release 1.1 is
+goal and synthesized cells and cell area missed theirs. Sign-off on that
+build ended in SIGNOFF OPEN with those two goals pending, so release 1.1 is
 not signed off (runs/r14_signoff.rst). Sign-off times both modes at SS, TT
 and FF with extracted parasitics. Paths through the SRAMs are estimates,
 since their timing views are typical only. "Bench" figures come from the
