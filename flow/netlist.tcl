@@ -50,6 +50,29 @@ proc register_leaves {root pattern} {
     return $leaves
 }
 
+# Register and clock gate instances below a net, through tree buffers
+proc clock_sinks {net pattern} {
+    set flops {}
+    set gates {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_scan_flop $inst]} {
+                lappend flops $inst
+            } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+                lappend gates $inst
+            } elseif {[is_repeater $inst $pattern]} {
+                lappend frontier {*}[output_nets $inst]
+            }
+        }
+    }
+    return [list $flops $gates]
+}
+
 # ============================================================================
 # Locations
 # ============================================================================
