@@ -89,3 +89,9 @@ port skew. The SRAM clocks, which arrive late at their write-data
 registers, are the larger part of its gain, and are better moved at the
 SRAM clock buffer of ``flow/cts_repair.tcl``. Both are left for the next
 full run.
+
+The picture below is the second version's tree-stage database
+(``4_cts.odb``), on r12's placement.
+
+.. image:: r15_cts.png
+   :width: 600
