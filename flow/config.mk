@@ -86,6 +86,8 @@ export FASTROUTE_TCL      = flow/fastroute.tcl
 
 # Repair at global route holds off the nets that cross an SRAM inside the
 # macro row, since their incremental reroute can stop the run (GRT-0183).
+# After the stage, slew and capacitance are repaired on every net with the
+# routed parasitics, and the design is routed again in full.
 export PRE_GLOBAL_ROUTE_TCL  = flow/grt_hold.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_release.tcl
 

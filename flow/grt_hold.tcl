@@ -5,9 +5,9 @@
 # Repair at this stage reroutes every net it changes inside that net's own
 # bounding box. Where the box crosses an SRAM within the macro row, only M6
 # can carry the net, and when M6 is full there the router stops the run
-# (GRT-0183, heap underflow during 3D maze routing; run r16, a wire buffer on
-# a net from east of coef3 to the channel between coef1 and coef2). Such nets
-# keep the buffers of placement repair, and are released after the stage.
+# (GRT-0183, heap underflow during 3D maze routing). Such nets are held from
+# the stage's repair, and grt_release.tcl repairs them afterwards and routes
+# the design again in full.
 
 set block [ord::get_db_block]
 set macro_boxes {}
