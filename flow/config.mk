@@ -86,8 +86,15 @@ export FASTROUTE_TCL      = flow/fastroute.tcl
 
 # Repair at global route holds off the nets that cross an SRAM inside the
 # macro row, since their incremental reroute can stop the run (GRT-0183).
-# After the stage, slew and capacitance are repaired on every net with the
-# routed parasitics, and the design is routed again in full.
+# After the stage, nets with a pin over 90% of the slew limit on their
+# routes are repaired on the placement estimate, which read 15% to 90% of
+# their routed slew on run r16's global-route database, with a slew margin
+# set by that ratio for each net (50% at least), while every other net is
+# held, and only the changed nets are routed again; up to three rounds
+# (flow/grt_release.tcl).
+export USRX_GRT_SLEW_MARGIN        = 10
+export USRX_GRT_REPAIR_SLEW_MARGIN = 50
+export USRX_GRT_REPAIR_ROUNDS      = 3
 export PRE_GLOBAL_ROUTE_TCL  = flow/grt_hold.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_release.tcl
 

@@ -6,8 +6,8 @@
 # bounding box. Where the box crosses an SRAM within the macro row, only M6
 # can carry the net, and when M6 is full there the router stops the run
 # (GRT-0183, heap underflow during 3D maze routing). Such nets are held from
-# the stage's repair, and grt_release.tcl repairs them afterwards and routes
-# the design again in full.
+# the stage's repair, and grt_release.tcl repairs those whose routes miss
+# the slew bar afterwards.
 
 set block [ord::get_db_block]
 set macro_boxes {}
