@@ -822,6 +822,18 @@ limits at placement and at global route, since the routed wires of the
 nets that missed the 320 ps slew limit in runs r04 and r07 were longer
 than the estimate that the repair had judged.
 
+Nets whose pins lie on both sides of an SRAM within the macro row are held
+from the repair at global route, since the router reroutes each changed
+net inside its own bounding box, where only M6 crosses the macro row, and
+stops the run when no path is left there (GRT-0183, heap underflow during
+3D maze routing). Their routes are longer than the placement estimate of
+them. After the stage, every net with a pin over 90% of the slew limit on
+the global-route parasitics is repaired on the placement estimate while
+all other nets are held, with a slew margin for each net set by the ratio
+of its estimated to its routed slew (50% to 85%), and only the changed nets
+are routed again, for up to three rounds (``flow/grt_hold.tcl``,
+``flow/grt_release.tcl``).
+
 12.3 Closure on the routed database
 -----------------------------------
 
