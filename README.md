@@ -9,52 +9,52 @@ max-log LLRs. Coefficient, history and timing updates wait for each
 minislot's impulse decision. The block is a flat ASAP7 hard macro, `usrx`,
 at 1.125 GHz with seven SRAM macros.
 
-<img src="runs/r16_route.png" width="600" alt="usrx routed, run r16: macro row north, datapath band south, clock buffers and gates cyan, SLVT red, M7 reservation strips hatched">
+<img src="runs/r18_route.png" width="600" alt="usrx routed, run r18: macro row north, datapath band south, clock buffers and gates cyan, SLVT red, M7 reservation strips hatched">
 
 ## Targets and measured results
 
 Release 1.0 is the signed-off release. Its figures come from run r12, one
 `make signoff` from a clean checkout of commit 5b32e37 (released as commit
-ea7d71f), which ended in **SIGNOFF PASS** (runs/r12_signoff.rst). The
-release 1.1 work recovers area and power with the same function, ports and
-macros (specification, section 14). Run r14, one `make signoff` from a
-clean checkout of commit b3d9d4b, passed every check and own check except
-the release 1.1 goals and ended in SIGNOFF OPEN (runs/r14_signoff.rst).
-The design of commit addb458 adds the history mend and synthesis without
-synthesis buffers, in a new outline. Its run, r16, met the power and
-synthesized-cell goals but ended in SIGNOFF FAIL on data slew, with cell
-area still pending (runs/r16_signoff.rst and the section Release 1.1 work
-below). Release 1.1 is not signed off, and release
-1.0 remains the signed-off release. Sign-off times both modes at SS, TT
-and FF with extracted parasitics. Paths through the SRAMs are estimates,
-since their timing views are typical only. "Bench" figures come from the
+ea7d71f), which ended in **SIGNOFF PASS** (runs/r12_signoff.rst). Release
+1.0 has a known fault in the history update, described below.
+
+The release 1.1 work recovers area and power with the same function, ports
+and macros (specification, section 14), and mends that fault. Its design
+of record is commit 1245960. Run r18, one `make signoff` from a clean
+checkout of that commit, passed every check and every own check and ended
+in **SIGNOFF OPEN**, with only the cell-area goal open, as
+`signoff/pending` lists (runs/r18_signoff.rst). So the mended design is
+not signed off, and release 1.0 remains the signed-off release. Runs r14
+and r16 are in their records. Sign-off times both modes at SS, TT and FF
+with extracted parasitics. Paths through the SRAMs are estimates, since
+their timing views are typical only. "Bench" figures come from the
 workload run of the sign-off.
 
-| Target | Requirement | Release 1.0: 5b32e37, r12 | Release 1.1 work: b3d9d4b, r14 | Release 1.1 work: addb458, r16 |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 889 ps, slack >= 0 | +11.9 ps, sign-off | +12.0 ps, sign-off | +10.4 ps, sign-off |
-| Hold at FF | slack >= 0 | +3.6 ps in both modes, sign-off | +2.9 ps in both modes, on a scan link (narrower, cause in runs/r14_signoff.rst) | +3.3 ps, sign-off |
-| Accumulate loop | one cycle at 889 ps | +14.1 ps at SS (path report, final SPEF) | +12.0 ps at SS (path report, final database) | +10.4 ps at SS (path report, final database) |
-| SRAM read to register | meets 889 ps | +101.3 ps at SS, SRAM inputs +31.5 ps (estimate, path report) | +94.2 ps, SRAM inputs +83.3 ps (estimate, path report) | +39.6 ps, SRAM inputs +96.2 ps (estimate, path report) |
-| Uncertainty | 27 ps setup, 8 ps hold | in both mode SDCs, sign-off's sdc check passes | as release 1.0, sdc check passes | as release 1.0, sdc check passes |
-| FFT port budget, west edge | 355 ps in and out | in SDC from the mean clock arrival, port-register skew 29.6 ps, sign-off | port-register skew 34.2 ps (at most 44.5), sign-off | port-register skew 29.7 ps (at most 44.5), sign-off |
-| LDPC port budget, east edge | 445 ps in and out | worst output +202.1 ps at SS (ldpc_user[7]), sign-off | within the worst slack, sign-off | within the worst slack, sign-off |
-| Clock tree | one tree, SRAMs with their registers | skew 73.5 ps, clock slew 43.4 ps at TT (at most 60), sign-off | skew 89.7 ps, clock slew 48.4 ps at TT (at most 60), sign-off | skew 89.5 ps, clock slew 50.8 ps at TT (at most 60), sign-off |
-| Throughput | 2 subcarriers per cycle, no hazard stall | 2.000, 0 stalls, sign-off bench | 2.000, 0 stalls, sign-off bench | 2.000, 0 stalls, sign-off bench |
-| Latency | last LLR within 24 cycles | 22 cycles, sign-off bench | 22 cycles, sign-off bench | 22 cycles, sign-off bench |
-| Outline | 3:2, long side east-west, 54% start | die 281.88 x 187.92 um (52,971 um2), 53.9% at the floorplan; 56.9% routed | die 278.64 x 185.76 um (51,760 um2), 53.8% at the floorplan; 56.8% routed | die 272.16 x 181.44 um (49,381 um2), 54.7% at the floorplan; 58.7% routed |
-| Signal layers | M1 to M7, one third of M7 free | M2 to M7; 1,470 of 4,404 M7 tracks free (33.4%) | M2 to M7; 1,456 of 4,354 M7 tracks free (33.4%) | M2 to M7; 1,428 of 4,253 M7 tracks free (33.6%) |
-| SLVT share | at most 25% of cells | 2.9% after the ECO (own floorplan check) | 2.2% (own floorplan check) | 1.4% (own floorplan check) |
-| Static IR drop | 3% per rail | VDD 0.92%, VSS 0.74%, sign-off | VDD 0.90%, VSS 0.80%, sign-off | VDD 1.07%, VSS 0.72%, sign-off |
-| Power, release 1.1 goal | 89.7 mW at TT on the workload | 95.7 mW, of which SRAMs 36.1 mW (estimate), sign-off | **80.3 mW**, goal met; logic 44.1 mW, SRAMs 36.1 mW (estimate), sign-off | **80.7 mW**, goal met; clock 12.4 mW, SRAMs 36.1 mW (estimate), sign-off |
-| Slew | 320 ps on data pins | worst 315.4 ps at FF, sign-off | worst 273.5 ps at FF, sign-off | **fails**: worst 485.1 ps at FF, 162 pins over at SS, on nets held from global-route repair (runs/r16_signoff.rst) |
-| DRC and LVS | clean | 0 DRC violations, 0 opens and shorts, 0 routing violations, sign-off | 0 DRC violations, 0 opens and shorts, 0 routing violations, sign-off | 0 DRC violations, 0 opens and shorts, 0 routing violations, sign-off |
-| Synthesized cells, release 1.1 goal | 118,000 | 131,405 | 127,575, goal missed (pending) | **117,633**, goal met |
-| Cell area, release 1.1 goal | 18,000 um2 | 20,011 um2, 141,031 placed cells | 19,280 um2, goal missed (pending); 136,659 placed cells | 19,077 um2, goal missed (pending); 135,103 placed cells |
-| SRAM macros | seven | four coefficient and two history fakeram_256x128, one timing fakeram7_256x32 | as release 1.0 | as release 1.0 |
-| Scan | full scan, eight chains | eight chains of 2,428 and 2,429 flops; shift simulation passes | eight chains of 2,272 and 2,273 flops; shift simulation passes | eight chains of 2,272 and 2,273 flops; shift simulation passes |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, sign-off | 29 of 30, 18 of 20, sign-off | 29 of 30, 18 of 20, sign-off |
-| Coverage | 90% lines and branches | 100% lines, 99.1% branches, sign-off | 100% lines, 99.1% branches, sign-off | 100% lines, 99.1% branches, sign-off |
+| Target | Requirement | Release 1.0: 5b32e37, r12 | Release 1.1 work: 1245960, r18 |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 889 ps, slack >= 0 | +11.9 ps, sign-off | +10.6 ps, sign-off |
+| Hold at FF | slack >= 0 | +3.6 ps in both modes, sign-off | +2.5 ps in both modes, sign-off |
+| Accumulate loop | one cycle at 889 ps | +14.1 ps at SS (path report, final SPEF) | +10.6 ps at SS (path report, final database) |
+| SRAM read to register | meets 889 ps | +101.3 ps at SS, SRAM inputs +31.5 ps (estimate, path report) | +100.5 ps, SRAM inputs +104.4 ps (estimate, path report) |
+| Uncertainty | 27 ps setup, 8 ps hold | in both mode SDCs, sign-off's sdc check passes | as release 1.0, sdc check passes |
+| FFT port budget, west edge | 355 ps in and out | in SDC from the mean clock arrival, port-register skew 29.6 ps, sign-off | port-register skew 29.6 ps (at most 44.5), sign-off |
+| LDPC port budget, east edge | 445 ps in and out | worst output +202.1 ps at SS (ldpc_user[7]), sign-off | within the worst slack, sign-off |
+| Clock tree | one tree, SRAMs with their registers | skew 73.5 ps, clock slew 43.4 ps at TT (at most 60), sign-off | skew 88.6 ps, clock slew 53.5 ps at TT (at most 60), sign-off |
+| Throughput | 2 subcarriers per cycle, no hazard stall | 2.000, 0 stalls, sign-off bench | 2.000, 0 stalls, sign-off bench |
+| Latency | last LLR within 24 cycles | 22 cycles, sign-off bench | 22 cycles, sign-off bench |
+| Outline | 3:2, long side east-west, 54% start | die 281.88 x 187.92 um (52,971 um2), 53.9% at the floorplan; 56.9% routed | die 272.16 x 181.44 um (49,381 um2), 54.7% at the floorplan; 59.2% routed (sign-off) |
+| Signal layers | M1 to M7, one third of M7 free | M2 to M7; 1,470 of 4,404 M7 tracks free (33.4%) | M2 to M7; 1,428 of 4,253 M7 tracks free (33.6%) |
+| SLVT share | at most 25% of cells | 2.9% after the ECO (own floorplan check) | 1.4% (own floorplan check) |
+| Static IR drop | 3% per rail | VDD 0.92%, VSS 0.74%, sign-off | VDD 1.06%, VSS 0.73%, sign-off |
+| Power, release 1.1 goal | 89.7 mW at TT on the workload | 95.7 mW, of which SRAMs 36.1 mW (estimate), sign-off | **80.7 mW**, goal met; clock 12.4 mW, SRAMs 36.1 mW (estimate), sign-off |
+| Slew | 320 ps on data pins | worst 315.4 ps at FF, sign-off | worst 292.2 ps at SS, 0 pins over at every corner, sign-off |
+| DRC and LVS | clean | 0 DRC violations, 0 opens and shorts, 0 routing violations, sign-off | 0 DRC violations, 0 opens and shorts, 0 routing violations, sign-off |
+| Synthesized cells, release 1.1 goal | 118,000 | 131,405 | **117,633**, goal met |
+| Cell area, release 1.1 goal | 18,000 um2 | 20,011 um2, 141,031 placed cells | 19,094 um2, goal missed (pending); 135,208 placed cells |
+| SRAM macros | seven | four coefficient and two history fakeram_256x128, one timing fakeram7_256x32 | as release 1.0 |
+| Scan | full scan, eight chains | eight chains of 2,428 and 2,429 flops; shift simulation passes | eight chains of 2,272 and 2,273 flops; shift simulation passes |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, sign-off | 29 of 30, 18 of 20, sign-off |
+| Coverage | 90% lines and branches | 100% lines, 99.1% branches, sign-off | 100% lines, 99.1% branches, sign-off |
 
 ## Release 1.0
 
@@ -109,8 +109,10 @@ Open, and known:
 - Every figure that rests on the SRAMs' typical-only timing view is an
   estimate: the SRAM read and input margins, the SRAMs' share of the power,
   and the static drop that follows from it.
-- The ECO round with new wires (`make eco ECO_REROUTE=1`) closed slew and
-  clock slew in run r08 but broke spacing rules, so it is off by default.
+- The ECO round with new wires (`flow/eco_reroute.tcl`, `make eco
+  ECO_REROUTE=1`) closed slew and clock slew in run r08 but broke spacing
+  rules, so it is off by default and outside CI. Run r18's layout does not
+  use it; it last ran at commit addb458 (run r17).
 - Two sign-off figures are narrow: the worst data slew is 315.4 ps
   against 320 ps at FF, and hold is +3.6 ps at FF, on a scan link into the
   output buffer.
@@ -120,7 +122,7 @@ Open, and known:
   ungated registers to gated capture flops clocked up to 94 ps early, lie
   within 0.4 ps of it (runs/r12_signoff.rst).
 
-Runs r01 to r17 are kept in `runs/`. The design has one level, so flat
+Runs r01 to r18 are kept in `runs/`. The design has one level, so flat
 timing across a hierarchy does not apply. The SDC sets no slew limit on
 clock paths, so no clock-slew script of its own is needed.
 
@@ -139,25 +141,24 @@ fanout buffers and synthesis 417 port buffers that timing-driven global
 placement removed before it placed anything, so they counted in the
 synthesized cells (now 117,633 against the goal of 118,000) and in the area
 that sized the outline, which is derived again at 272.16 x 181.44 um
-(specification, sections 12 and 14.6). Run r16 laid this design out at
-commit addb458 (runs/r16_signoff.rst). Its first global route stopped in
-the stage's repair with the router's GRT-0183 abort on a net that had to
-cross an SRAM, and the fix holds the 1,801 nets across an SRAM from that
-repair (`flow/grt_hold.tcl`).
+(specification, sections 12 and 14.6).
+
+At global route, the nets whose pins lie on both sides of an SRAM are held
+from the stage's repair (`flow/grt_hold.tcl`), since the router's
+incremental reroute can stop the run on them (GRT-0183). After the stage,
+`flow/grt_release.tcl` repairs every net whose routed slew is over 90% of
+the limit, with a margin for each net set by how far the placement
+estimate reads it low, and routes only the changed nets again
+(specification, section 12.2). Run r18 is the layout of this design.
 
 Open:
 
-- Data slew fails in run r16: 162 pins over 320 ps at SS, worst 485.1 ps
-  at FF. The 152 that were traced lie on 24 nets that the global-route fix
-  held from repair. The ECO's threshold swaps do not reach them, and the
-  reroute ECO (`ECO_REROUTE=1`, run r17) left 62 pins over and broke
-  spacing rules against the held wires. A narrower hold at global route,
-  or buffers on those nets placed before routing, is the next step.
-- Cell area, 19,077 um2 in run r16 against the goal of 18,000 um2, stands
+- Cell area, 19,094 um2 in run r18 against the goal of 18,000 um2, stands
   in `signoff/pending` with its classes and the attempts made.
-- Hold at FF (+3.3 ps in r16, +2.9 ps in r14), clock slew (50.8 ps and
-  48.4 ps) and the VDD drop (1.07% in r16, in a die 6.8% smaller) ended
-  narrower than release 1.0's; the run records give the cause.
+- Hold at FF (+2.5 ps in r18) and clock slew (53.5 ps at TT, limit 60 ps)
+  ended narrower than release 1.0's (+3.6 ps, 43.4 ps), and the VDD drop
+  is 1.06% against 0.92%, in a die 6.8% smaller. The hold path of r18 was
+  not traced.
 - The integration notes still describe release 1.0's views, since release
   1.1 is not released.
 
