@@ -197,7 +197,7 @@ parasitics unless the record says otherwise. Area is standard-cell area.
      - not read
    * - r18
      - b0d422e RTL, flow of 1245960
-     - ``make signoff`` from a clean clone of 1245960 at 12 threads: the nets held at global route repaired on their routed slew after the stage (52 nets chosen, 105 buffers), only the changed nets routed again; SIGNOFF OPEN, every check passed, only the cell-area goal open (pending); worst data slew 292.2 ps; 4 h 59 min, detailed route peak 30.7 GB (runs/r18_signoff.rst)
+     - ``make signoff`` from a clean clone of 1245960 at 12 threads: the nets held at global route repaired on their routed slew after the stage (52 nets chosen, 105 buffers), only the changed nets routed again, chosen after four trials on r16's global-route database (section 1 of the record); SIGNOFF OPEN, every check passed, only the cell-area goal open (pending); worst data slew 292.2 ps; 4 h 59 min, detailed route peak 30.7 GB (runs/r18_signoff.rst)
      - +10.6 (sign-off); -4.7 at global route
      - 0.0
      - +2.5 (sign-off, FF)

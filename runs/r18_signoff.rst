@@ -15,13 +15,61 @@ stage-end of global route: ``flow/grt_release.tcl`` repairs the nets whose
 routes miss the slew bar, which ``flow/grt_hold.tcl`` had held from the
 stage's repair. The clone was not moved while the run went on.
 
-1 Placement and clock tree
+1 Trials on r16's global-route database
+======================================
+
+Cause: run r16 failed on data slew at 162 pins, all traced ones on nets
+that ``flow/grt_hold.tcl`` holds from the global-route stage's repair. With
+the global-route parasitics of r16's stage-end database, the held nets
+carried 277 pins over 320 ps (worst 507.5 ps) against 276 violations in
+the whole design, so the held nets carry the miss. Four repairs were tried
+on that database before the run, each in the stage's end hook. The first
+two ran the whole stage again on a copy of r16's build at 12 threads, the
+last two in a session of their own at 3 threads. No layout picture exists
+of them: the first two stopped before the stage wrote its database, and the
+last two wrote none.
+
+1. repair_design on the global-route parasitics, then a full route
+   (commit 1f11c96). The resizer reroutes each net it changes inside the
+   net's bounding box, and the stage stopped as in r16::
+
+       [ERROR GRT-0183] Net u_store/u_coef/net25450: heap underflow during 3D maze routing.
+
+2. The chosen nets repaired on the placement estimate at one margin (the
+   largest that any net asked for, up to 85%), then a full route each
+   round. The full route moved nets that had been clean, and the second
+   round was worse than the first::
+
+       grt_release: round 1: 498 pins on 52 nets over 288.0 ps (limit 320.0 ps), worst 507.5 ps at u_store/u_coef/u_copies/_8487_/B; ...
+       grt_release: round 2: 383 pins on 63 nets over 288.0 ps (limit 320.0 ps), worst 1081.0 ps at u_store/u_coef/_4224_/A2; ...
+
+   A version with a fixed 50% margin and a full route each round read 20
+   nets over 288 ps after the first round and 37 (worst 583.7 ps) after the
+   second, with setup at -91.0 ps. Its log was not kept.
+
+3. One 85% margin for every chosen net, with only the changed nets routed
+   again. Slew was met (one net left at 302.0 ps, none over 320 ps), but
+   setup fell from -4.7 ps to -99.9 ps, since nets that needed little got
+   as many buffers as the worst.
+
+4. A margin for each net from its ratio of estimated to routed slew, nets
+   of equal margin repaired together, only the changed nets routed again
+   (commit 1245960). After one round 3 nets were over 288 ps, the worst
+   316.7 ps, none over 320 ps, and setup stayed at -4.7 ps (TNS -8.7 ps)::
+
+       worst slack max -4.7
+       grt_release: round 2: 7 pins on 3 nets over 288.0 ps (limit 320.0 ps), worst 316.7 ps at u_store/coef0/u_ram/wd_in[54]; 0 slew and 0 capacitance violations
+
+   The same hook run inside the stage on the copy of r16's build gave the
+   numbers that run r18 then repeated (section 3).
+
+2 Placement and clock tree
 ==========================
 
 Up to the tree stage the run repeats r16: placement repair ended at
 -4.66 ps, and the tree stage inserted 1,590 hold buffers.
 
-2 Global route
+3 Global route
 ==============
 
 The stage ran as in r16 up to its end: 1,801 nets held, 0 overflow, setup
@@ -45,7 +93,7 @@ The two nets left over 288 ps drive write-data pins of coef0 (299.2 ps and
 nothing on them, and both stay under the 320 ps limit. The hook took
 6 min 22 s, and the stage 33 min 49 s at a peak of 4.7 GB.
 
-3 Detailed route and sign-off
+4 Detailed route and sign-off
 =============================
 
 Detailed route ended clean after 3 h 02 min at a peak of 30.7 GB (r16:
@@ -80,7 +128,7 @@ final-paths`` does) gives the accumulate loop +10.6 ps, SRAM read to
 register +100.5 ps, SRAM inputs +104.4 ps (estimates on the typical SRAM
 view) and the ports +42.9 ps.
 
-4 Figures
+5 Figures
 =========
 
 From sign-off unless marked.
@@ -109,7 +157,7 @@ Clock slew at TT rose from 50.8 ps to 53.5 ps (limit 60 ps), at the clock
 pin of a read copy entry, ``u_store/u_coef/u_copies/g_entry[4].entry_word[13]``.
 The cell-area goal stays missed (19,094 um2 against 18,000 um2).
 
-5 What was not done
+6 What was not done
 ===================
 
 No views were read back or listed in a manifest, and no release was cut,

@@ -42,7 +42,7 @@ workload run of the sign-off.
 | Clock tree | one tree, SRAMs with their registers | skew 73.5 ps, clock slew 43.4 ps at TT (at most 60), sign-off | skew 88.6 ps, clock slew 53.5 ps at TT (at most 60), sign-off |
 | Throughput | 2 subcarriers per cycle, no hazard stall | 2.000, 0 stalls, sign-off bench | 2.000, 0 stalls, sign-off bench |
 | Latency | last LLR within 24 cycles | 22 cycles, sign-off bench | 22 cycles, sign-off bench |
-| Outline | 3:2, long side east-west, 54% start | die 281.88 x 187.92 um (52,971 um2), 53.9% at the floorplan; 56.9% routed | die 272.16 x 181.44 um (49,381 um2), 54.7% at the floorplan; 59.2% routed (sign-off) |
+| Outline | 3:2, long side east-west, 54% start | die 281.88 x 187.92 um (52,971 um2), 53.9% at the floorplan; 56.9% routed | die 272.16 x 181.44 um (49,381 um2), 54.7% at the floorplan; 58.8% routed (cell and macro area over the core, sign-off figures) |
 | Signal layers | M1 to M7, one third of M7 free | M2 to M7; 1,470 of 4,404 M7 tracks free (33.4%) | M2 to M7; 1,428 of 4,253 M7 tracks free (33.6%) |
 | SLVT share | at most 25% of cells | 2.9% after the ECO (own floorplan check) | 1.4% (own floorplan check) |
 | Static IR drop | 3% per rail | VDD 0.92%, VSS 0.74%, sign-off | VDD 1.06%, VSS 0.73%, sign-off |
