@@ -143,13 +143,9 @@ synthesized cells (now 117,633 against the goal of 118,000) and in the area
 that sized the outline, which is derived again at 272.16 x 181.44 um
 (specification, sections 12 and 14.6).
 
-At global route, the nets whose pins lie on both sides of an SRAM are held
-from the stage's repair (`flow/grt_hold.tcl`), since the router's
-incremental reroute can stop the run on them (GRT-0183). After the stage,
-`flow/grt_release.tcl` repairs every net whose routed slew is over 90% of
-the limit, with a margin for each net set by how far the placement
-estimate reads it low, and routes only the changed nets again
-(specification, section 12.2). Run r18 is the layout of this design.
+Nets that cross an SRAM are held from the repair at global route and
+repaired on their routed slew after it (specification, section 12.2). Run
+r18 is the layout of this design.
 
 Open:
 
